@@ -1,0 +1,402 @@
+Coffeeberry-DEM specification
+=============================
+
+The block is an eight-channel dynamic-element-matching (DEM) encoder for
+mixing-mode RF-DACs, built on ASAP7 for a compute clock of 983.04 MHz. Each
+channel turns one 16-bit two's-complement sample per cycle into drives for 31
+unary DAC cells and 5 binary LSB cells. The channel logic is one tile,
+``dem_tile``, hardened once and placed eight times. The top, ``dem_top``,
+holds the tiles, four table SRAMs, an AHB-Lite register port on the fabric
+clock, and the input and output pipelines. Throughput is one sample per
+channel per cycle, 7.86 GS/s in all.
+
+The ports, registers and the ordering rules at shared resources are given in
+the interface description (``doc/interface.rst``). The findings of the plan's
+design review, with the tests that cover them, are in ``doc/design_review.rst``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Period
+     - Domain
+   * - compute
+     - ``clk_core``
+     - 983.04 MHz
+     - 1.01725 ns
+     - tiles, SRAMs, pipelines, register file, table loader
+   * - fabric
+     - ``clk_ahb``
+     - 250 MHz
+     - 4.0 ns
+     - AHB-Lite slave and its half of the clock-domain bridge
+
+The compute clock is eight times 122.88 MHz and comes from the DAC sample
+clock. The two clocks are asynchronous. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps in every mode. Timing is signed off at SS (0.63 V, 100 C)
+with 5% on-chip variation, and hold also at FF.
+
+There are two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In
+``shift`` both are 1 and both clocks run at 100 MHz.
+
+``rst_core_n`` and ``rst_ahb_n`` are asynchronous, active-low inputs. Each is
+synchronized in its own domain by a ``dem_reset_sync`` and then used as a
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset. In
+``test_mode`` the synchronizer is bypassed, so that the reset pin controls the
+reset directly during scan capture. The compute reset reaches every tile as
+``rst_core`` through a pipeline of equal depth for all tiles, and each tile
+registers it once more at its west edge.
+
+Compute reset alone
+  Every compute-domain register is reset: tiles (including their table banks
+  and swap flags), feeders, drivers, the register file, the loader, the table
+  write staging and the compute half of the bridge. The SRAM contents are
+  kept. Samples are ignored and drives are low. While the reset is held,
+  ``clk_en`` is held high to every tile so that the gated registers see the
+  reset. After release every channel is disabled and clocks to the tiles stop
+  once the disable sequence has run.
+
+Fabric reset alone
+  The AHB slave and the fabric half of the bridge are reset, and the compute
+  half of the bridge is reset with them (see Bridge). The register file, the
+  loader and the tiles run on with the last register values, so traffic is
+  not disturbed.
+
+Bridge reset
+  Both halves of the clock-domain bridge are reset together by either reset,
+  however short the reset pulse is. Each domain keeps a reset request
+  register, which its own synchronized reset sets and which clears only once
+  the other domain has echoed it back through a synchronizer pair. Each half is
+  held in reset while its own reset, its own request or the synchronized copy
+  of the other domain's request is high. A one-cycle reset in either domain
+  therefore resets both halves for at least the round trip of the echo.
+
+AHB accesses during a reset
+  While the bridge is in reset, an access on the AHB port ends with an ERROR
+  response and has no effect. An access waiting on the bridge when the reset
+  arrives also ends with ERROR. The address phase of an access is captured by
+  registers that no reset clears, so a transfer whose address phase falls
+  while the fabric reset is still being synchronized is answered with wait
+  states and then ERROR, never with OKAY.
+
+A table write that ends with ERROR because of a compute reset may already have
+been committed to the SRAM, since the commit is a single 64-bit write and the
+acknowledge takes up to two ``clk_ahb`` cycles to return. The word is then
+either entirely old or entirely new, never a mix. Software must rewrite every
+word of a set whose write ended with ERROR before it loads that set.
+
+Channel tile
+------------
+
+Data flow
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - I
+     - input register
+     - captures ``smp_data``, ``smp_valid``, ``smp_mark`` and the control inputs at the west edge
+   * - Q1
+     - requantizer
+     - error-feedback sum v and the six dropped bits r
+   * - Q2
+     - requantizer
+     - saturation, offset binary, thermometer count k and the 5 binary LSBs
+   * - L1
+     - cost unit, comparators
+     - 31 costs from the cell states, all pairwise comparisons, first levels of each rank count
+   * - L2
+     - rank and selector
+     - rest of each rank count, selection, cell state update
+   * - O
+     - output register
+     - ``drv_unary[30:0]`` and ``drv_binary[4:0]`` at the east edge
+
+A cycle without ``smp_valid`` is a zero sample, because the DAC must be driven
+every cycle and the noise-shaping states must keep running. ``smp_mark`` is
+taken only together with ``smp_valid``.
+
+Requantizer
+~~~~~~~~~~~
+
+The requantizer truncates the 16-bit sample x to 10 bits with fixed error
+feedback. The noise transfer is (1 + z^-2)^2, with zeros at a quarter of the
+sample rate, where the digital IF sits:
+
+.. code-block:: text
+
+   v[n] = x[n] - 2 r[n-2] - r[n-4]          (17-bit signed)
+   r[n] = v[n] mod 64                       (the six dropped LSBs, 0 to 63)
+   y[n] = floor(v[n] / 64), saturated to -512 ... 511
+   code[n] = y[n] + 512                     (10-bit offset binary)
+   k[n] = code[9:5]                         (0 to 31 unary cells)
+   lsb[n] = code[4:0]                       (binary LSB drives)
+
+Only the truncation error is fed back. The saturation error is not, so the
+loop stays stable on overload. The loop spans two cycles, so r[n] feeds the
+sum of sample n+2. All r history is zero after reset or clear.
+
+Cell states
+~~~~~~~~~~~
+
+Each of the 31 unary cells i holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Width
+     - Update
+   * - mismatch-shaping state w
+     - 7-bit signed, saturating at -64 and 63
+     - w[n] = sat(31 sel[n] - k[n] - w[n-2])
+   * - transition count c
+     - 5-bit unsigned, saturating at 31
+     - c[n] = min(31, c[n-1] - floor(c[n-1] / 8) + 4 t[n])
+   * - drive state d
+     - 1 bit
+     - d[n] = sel[n]
+   * - active rise and fall values
+     - 8 bits each, unsigned
+     - copied from the shadow values at a swap
+   * - shadow rise and fall values
+     - 8 bits each, unsigned
+     - written by the table loader
+
+Here sel[n] is 1 when the cell is selected for sample n, and t[n] is 1 when
+sel[n] differs from sel[n-1]. The mismatch-shaping state has the form
+w[n] + w[n-2] = e[n], with e[n] = 31 sel[n] - k[n] the cell's share of the
+code error, so the mismatch of each cell is shaped by 1 + z^-2 and nulled at
+the IF, like the requantizer's noise. The state needs the value of two samples
+before, which the two-cycle selection loop provides: the ranking of sample n
+reads w[n-2] and the update of sample n subtracts the same value, carried
+through the loop's middle register.
+
+Cost
+~~~~
+
+The ranking of sample n uses the cell states as they stood after sample n-2
+(the selection loop takes two cycles), so w, c and d below are w[n-2],
+c[n-2] and d[n-2]. Each cell's cost is the sum of three unsigned terms, each
+shifted right by its weight, saturated to ``COST_W`` bits:
+
+.. code-block:: text
+
+   a = 63 - w                               mismatch shaping, 0 to 127
+   b = d ? 31 - c : 31 + c                  transition count, 0 to 62
+   e = d ? 255 - fall : 255 + rise          timing error, 0 to 510
+   cost = min(2^COST_W - 1, (a >> s_a) + (b >> s_b) + (e >> s_e))
+
+The timing-error and transition terms are the cost of selecting the cell
+against leaving it as it is. For a cell that is off, selecting it causes a
+rise, so the rise value and the count are added. For a cell that is on,
+selecting it avoids a fall, so the fall value and the count are subtracted.
+The offsets 255 and 31 keep the terms unsigned. A busy cell that is on is
+thus kept on, and a busy cell that is off is left off, which spreads switching
+across the cells.
+
+The shifts s_a, s_b and s_e are the fields of ``cost_weight`` (bits 3:0, 7:4
+and 11:8). A shift of 9 or more removes any term. The weighted sum fits
+``COST_W`` bits before saturation when the largest terms, shifted, add up to
+at most 2^COST_W - 1, so saturation never hides the mismatch-shaping state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COST_W``
+     - Documented shifts (s_a, s_b, s_e)
+     - Largest sum
+   * - 5
+     - (3, 4, 6)
+     - 15 + 3 + 7 = 25
+   * - 6
+     - (2, 3, 5)
+     - 31 + 7 + 15 = 53
+   * - 7
+     - (1, 2, 4)
+     - 63 + 15 + 31 = 109
+
+The reset value of ``cost_weight`` in the register file is the documented
+setting for the chosen ``COST_W``.
+
+Selection
+~~~~~~~~~
+
+Cell j beats cell i when cost_j < cost_i, or cost_j = cost_i and j < i. The
+rank of cell i is the number of cells that beat it, and the cell is selected
+when its rank is less than k[n]. Exactly k[n] cells are selected. The rank
+compare is folded into each cell's carry-save count by adding -k as an
+operand and taking the sign.
+
+The loop is two cycles. L1 of sample n+1 runs in the same cycle as L2 of
+sample n. The register between the loop's two cycles sits inside each rank's
+carry-save tree. The next states for a selected and an unselected cell are
+computed in parallel with the rank count, and the selection only multiplexes
+them.
+
+Table banks and swap
+~~~~~~~~~~~~~~~~~~~~
+
+The shadow bank is written one 64-bit word at a time. Word m (0 to 7) holds
+cells 4m to 4m+3; cell 4m+j takes the rise value from bits 16j+7:16j and the
+fall value from bits 16j+15:16j+8. Slot 31 (word 7, bits 63:48) is unused.
+
+A swap copies every shadow value into the active bank. It is armed by a pulse
+on ``swap_arm`` and taken by the first marked sample whose ranking follows the
+arm while ``tbl_busy`` is low. ``tbl_busy`` is driven by the top from the
+acceptance of a load command to the last word written, aligned with
+``tbl_write``, so the copy never happens during a load. The marked sample's
+own ranking uses the new values. The copy is made at the edge that moves the
+marked sample from Q1 to Q2, and it is taken when, ahead of that edge, the arm
+flag is set, the sample in Q1 is marked and the registered ``tbl_busy`` is
+low. An arm that arrives at the same edge as a copy leaves the flag set. The
+flag drives ``swap_pending``. The arm and the mark travel with fixed latency,
+so the swap never moves the sample-to-drive latency.
+
+Enable and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's clock tree has two branches. The root-gated branch holds the input
+register, requantizer, cost, rank, state and output registers and stops when
+``clk_en`` is low. The free branch holds the shadow and active banks and the
+swap flag, each behind its own leaf gate, so that a table load or a swap arm
+reaches a disabled channel. Every gate is a ``dem_clock_gate`` whose test
+enable is ``scan_en``. No operand isolation sits inside the selection loop,
+because the root gate already stops it.
+
+While the registered ``chan_en`` is low, the input register, every pipeline
+and cell-state register and the output register load zero at each edge, so the
+drives are all low two edges after ``chan_en`` falls at the tile port. The
+table banks and the swap flag keep their values. The tile's reset does the
+same and also clears the table banks and the swap flag.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - ``dem_ahb_slave``
+     - 32-bit AHB-Lite slave, wait states while the bridge works, two-cycle ERROR response
+   * - ``dem_cdc_bridge``
+     - four-phase request and acknowledge between ``clk_ahb`` and ``clk_core``, with held address and data
+   * - ``dem_regs``
+     - channel enables and their sequencers, cost weights, table set per channel, load and swap commands, status
+   * - ``dem_table_loader``
+     - reads eight words per channel from its SRAM into the tile's shadow bank
+   * - ``dem_table_ram``
+     - wrapper around ``fakeram_256x64``, four instances, one per channel pair
+   * - feeders
+     - per channel, port register at the west edge, cleared and gated with the channel
+   * - drivers
+     - per channel, port register at the east edge, cleared and gated with the channel
+   * - ``dem_clock_gate``, ``dem_sync``, ``dem_reset_sync``
+     - wrappers around the ICG cell and the synchronizer flops
+
+SRAM p holds channels 2p and 2p+1, 128 words each: 16 band and temperature
+sets of eight 64-bit words. Channel c's set s, word m is at SRAM address
+128 (c mod 2) + 8 s + m. The SRAMs are clocked by ``clk_core``.
+
+Enable and disable sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has a sequencer in the register file that drives two signals,
+``chan_en`` and ``clk_en``, through pipelines of equal depth to the tile row.
+The last ``clk_en`` stage sits at the tile's clock tap in the west strip.
+
+An enable raises ``clk_en`` first and ``chan_en`` one cycle later, so the
+tile's gated registers are clocked, and still clearing, before the first
+sample enters. A disable lowers ``chan_en`` first; while it is low the feeder,
+every tile pipeline and state register and the driver clear synchronously, so
+the drives go all low within two cycles of ``chan_en`` at the tile row.
+``clk_en`` falls 8 cycles later, once the clear has been taken, and the
+feeder's and driver's leaf gates stop with it. The first drive after an enable
+is the one that the reference model gives from reset.
+
+During the compute reset every ``clk_en`` stage is held high. After the reset
+the sequencers run a disable, so the tile clocks stop 8 cycles after the
+release.
+
+Table loads and table writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A load command for channel c reads set ``TABLE_SET[c]`` from the channel's
+SRAM, word 0 to 7 on consecutive cycles, and writes them into the tile's
+shadow bank. The loader of an SRAM serves its two channels one at a time, the
+lower channel first when both wait. The load is busy from the command's
+acceptance until the last word is written, and ``tbl_busy`` covers that whole
+time at the tile. The loader has priority over AHB access to the same SRAM,
+so an AHB table access waits while a load to that SRAM runs.
+
+Table writes from the AHB port pass the bridge into a 64-bit staging register
+and then down a pipeline in the west strip to each SRAM. The SRAM has no byte
+mask, so table writes are accepted only as 32-bit pairs to one word, lower
+half first, and the upper half commits the word. Each half has a valid bit,
+cleared on commit and on either reset. A narrow write, or an upper half with
+no matching lower half, ends with ERROR and writes nothing.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Register
+     - top west port (feeder)
+     - tile I
+     - Q1
+     - Q2
+     - L1 (middle)
+     - L2 (cell state)
+     - tile O
+     - top east port (driver)
+
+The sample-to-drive latency is 8 cycles on every channel: the drive of a
+sample leaves the east port register at the eighth ``clk_core`` edge, counting
+the edge that captures the sample at the west port as the first. The limit is
+12 cycles, and the 4 spare cycles are kept for timing fixes. The binary LSBs
+are delayed through L1 and L2 to stay aligned. A swap changes no stage, so the
+latency is the same before and after it.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Sign-off ceiling
+   * - ``dem_tile``
+     - 22,000 cells
+     - 44,000
+   * - ``dem_top`` own logic
+     - 9,000 cells
+     - 18,000
+   * - total
+     - about 185,000 placed cells and four SRAMs
+     -
+
+About 2,200 flops per tile: 31 cells of states, active and shadow tables (992),
+the loop's middle register, and the pipeline. ``COST_W`` is the one sizing
+parameter.
