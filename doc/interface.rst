@@ -306,6 +306,8 @@ Where requests meet
      - A ``STATUS`` read that starts after a ``CHAN_EN``, ``LOAD`` or ``SWAP_ARM`` write has completed sees its effect, unless the effect has already ended.
    * - Disable during a load
      - The load completes into the shadow bank, which the disable does not clear.
+   * - ``SWAP_ARM`` written before ``LOAD``
+     - A marked sample that arrives before the load command is accepted takes the swap with the previous shadow bank. Software loads, waits for load busy to clear, then arms.
    * - Disable or enable with a swap armed
      - The flag is kept. A disabled channel sees no marks, so the first marked sample after the enable takes the swap.
    * - ``COST_WEIGHT`` written while the channel runs
@@ -316,8 +318,10 @@ Where requests meet
      - The upper half ends with ERROR and writes nothing. The staged half of A is kept.
    * - Narrow table write
      - ERROR. Neither the SRAM nor the staging register changes.
-   * - Access during a compute or a fabric reset
+   * - Access that starts during a compute or a fabric reset
      - ERROR, no effect.
+   * - Access waiting on the bridge when either reset arrives
+     - ERROR. The access has either no effect or its complete effect, and software repeats it.
    * - Access in the first cycle after either reset ends
      - Either ERROR with no effect (while the bridge still completes its reset round trip) or a normal response; never an OKAY write that is lost.
    * - Table write whose upper half ends with ERROR on a compute reset
@@ -328,6 +332,9 @@ Enable and disable at the ports
 
 After a write that clears bit c of ``CHAN_EN`` completes on the AHB port, the
 drives of channel c are all low within 8 ``clk_core`` cycles and stay low.
+All-low drives are the off state of the DAC cell arrays in a transmit-off
+slot, in which the analog side mutes the channel. They are not the zero-sample
+code, which turns 16 unary cells on.
 After a write that sets it completes, the channel starts within 16 cycles.
 From the edge at which it starts, the drives are those that the reference
 model gives from reset for the samples taken from that edge on, because the

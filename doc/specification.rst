@@ -69,22 +69,30 @@ Fabric reset alone
 
 Bridge reset
   Both halves of the clock-domain bridge are reset together by either reset,
-  however short the reset pulse is. Each domain keeps a reset request
-  register, which its own synchronized reset sets and which clears only once
-  the other domain has echoed it back through a synchronizer pair. Each half is
-  held in reset while its own reset, its own request or the synchronized copy
-  of the other domain's request is high. A one-cycle reset in either domain
-  therefore resets both halves for at least the round trip of the echo.
+  however short or long the reset pulse is. Each domain keeps a reset request
+  register. Its own synchronized reset sets it and holds it set, and it clears
+  only once that reset is low and the other domain has echoed the request back
+  through a synchronizer pair. Each half is held in reset while its own reset,
+  its own request or the synchronized copy of the other domain's request is
+  high. The request registers and the synchronizers of the requests and their
+  echoes are cleared by no reset, so the handshake always completes. A
+  one-cycle reset in either domain therefore resets both halves for at least
+  the round trip of the echo, and a long reset keeps the other half in reset
+  for its whole length.
 
 AHB accesses during a reset
   While the bridge is in reset, an access on the AHB port ends with an ERROR
-  response and has no effect. An access waiting on the bridge when the reset
-  arrives also ends with ERROR. The address phase of an access is captured by
-  registers that no reset clears, so a transfer whose address phase falls
-  while the fabric reset is still being synchronized is answered with wait
-  states and then ERROR, never with OKAY.
+  response and has no effect. An access waiting on the bridge when a reset
+  arrives also ends with ERROR. It has then either no effect, if the compute
+  side had not performed it, or its complete effect, and software repeats
+  it. The address phase of an access is captured by registers that no reset
+  clears, so a transfer whose address phase falls after ``rst_ahb_n`` has
+  risen but while the fabric reset is still being synchronized is answered
+  with wait states and then ERROR, never with OKAY. ``ahb_hreadyout`` is high
+  whenever no captured transfer waits, so it is high while ``rst_ahb_n`` is
+  low, when masters issue only IDLE transfers.
 
-A table write that ends with ERROR because of a compute reset may already have
+A table write that ends with ERROR because of either reset may already have
 been committed to the SRAM, since the commit is a single 64-bit write and the
 acknowledge takes up to two ``clk_ahb`` cycles to return. The word is then
 either entirely old or entirely new, never a mix. Software must rewrite every
@@ -104,7 +112,7 @@ Data flow
      - Work
    * - I
      - input register
-     - captures ``smp_data``, ``smp_valid``, ``smp_mark`` and the control inputs at the west edge
+     - captures ``smp_data``, ``smp_valid``, ``smp_mark``, ``chan_en`` and ``cost_weight`` at the west edge
    * - Q1
      - requantizer
      - error-feedback sum v and the six dropped bits r
@@ -120,6 +128,11 @@ Data flow
    * - O
      - output register
      - ``drv_unary[30:0]`` and ``drv_binary[4:0]`` at the east edge
+
+The other inputs (``rst_core``, ``tbl_write``, ``tbl_word``, ``tbl_data``,
+``tbl_busy``, ``swap_arm``) are registered at the west edge on the free clock
+branch and are never cleared by ``chan_en``, so loads and arms reach a
+disabled channel and a disable during a load drops no word.
 
 A cycle without ``smp_valid`` is a zero sample, because the DAC must be driven
 every cycle and the noise-shaping states must keep running. ``smp_mark`` is
@@ -161,10 +174,13 @@ Each of the 31 unary cells i holds:
      - w[n] = sat(31 sel[n] - k[n] - w[n-2])
    * - transition count c
      - 5-bit unsigned, saturating at 31
-     - c[n] = min(31, c[n-1] - floor(c[n-1] / 8) + 4 t[n])
+     - c[n] = min(31, c[n-1] - ceil(c[n-1] / 8) + 4 t[n])
    * - drive state d
      - 1 bit
      - d[n] = sel[n]
+   * - previous drive state p
+     - 1 bit
+     - p[n] = d[n-1]
    * - active rise and fall values
      - 8 bits each, unsigned
      - copied from the shadow values at a swap
@@ -185,15 +201,17 @@ Cost
 ~~~~
 
 The ranking of sample n uses the cell states as they stood after sample n-2
-(the selection loop takes two cycles), so w, c and d below are w[n-2],
-c[n-2] and d[n-2]. Each cell's cost is the sum of three unsigned terms, each
-shifted right by its weight, saturated to ``COST_W`` bits:
+(the selection loop takes two cycles), so w, c, d and p below are w[n-2],
+c[n-2], d[n-2] and d[n-3]. Each cell's cost is the sum of three unsigned
+terms, each shifted right by its weight, saturated to ``COST_W`` bits:
 
 .. code-block:: text
 
+   steady = (d == p)
    a = 63 - w                               mismatch shaping, 0 to 127
-   b = d ? 31 - c : 31 + c                  transition count, 0 to 62
-   e = d ? 255 - fall : 255 + rise          timing error, 0 to 510
+   b = !steady ? 31 : d ? 31 - c : 31 + c   transition count, 0 to 62
+   e = !steady ? 255 : d ? 255 - fall : 255 + rise
+                                            timing error, 0 to 510
    cost = min(2^COST_W - 1, (a >> s_a) + (b >> s_b) + (e >> s_e))
 
 The timing-error and transition terms are the cost of selecting the cell
@@ -203,6 +221,14 @@ selecting it avoids a fall, so the fall value and the count are subtracted.
 The offsets 255 and 31 keep the terms unsigned. A busy cell that is on is
 thus kept on, and a busy cell that is off is left off, which spreads switching
 across the cells.
+
+The ranking cannot see the drive of sample n-1, which is decided in the same
+cycle. The drive two samples back stands in for it only while the cell is
+steady (its drive did not change between samples n-3 and n-2). A cell that has
+just switched gets the neutral values 31 and 255 instead. Without this rule a
+cell that toggles is rewarded for repeating its state of two samples before,
+and the even and odd samples lock into two different selections with that cell
+switching every sample.
 
 The shifts s_a, s_b and s_e are the fields of ``cost_weight`` (bits 3:0, 7:4
 and 11:8). A shift of 9 or more removes any term. The weighted sum fits
@@ -276,8 +302,10 @@ because the root gate already stops it.
 While the registered ``chan_en`` is low, the input register, every pipeline
 and cell-state register and the output register load zero at each edge, so the
 drives are all low two edges after ``chan_en`` falls at the tile port. The
-table banks and the swap flag keep their values. The tile's reset does the
-same and also clears the table banks and the swap flag.
+table banks, the swap flag and the free-branch port registers keep their
+values. The tile's reset does the same and also clears the table banks and
+the swap flag. Every leaf gate's enable includes the reset, so the reset
+reaches every register behind it.
 
 Top
 ---
@@ -326,7 +354,9 @@ is the one that the reference model gives from reset.
 
 During the compute reset every ``clk_en`` stage is held high. After the reset
 the sequencers run a disable, so the tile clocks stop 8 cycles after the
-release.
+release. The reset pipeline to the tile plus the tile's own reset register
+must stay shorter than those 8 cycles, so that every tile register has left
+reset before its clock stops.
 
 Table loads and table writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
