@@ -112,7 +112,7 @@ Second review of the plan
      - A first-order use count shapes mismatch by 1 - z^-1, whose gain at the IF (fs/4) is 1.41, so mismatch noise at the IF rises by 3 dB.
      - high
      - Each cell keeps w[n] = 31 sel[n] - k[n] - w[n-2], which shapes mismatch by 1 + z^-2; the cost term is 63 - w[n-2].
-     - model test ``test_mismatch_spectrum`` (mismatch spectrum at fs/4 against thermometer and first-order selection)
+     - model test ``test_mismatch_is_shaped_at_quarter_rate`` (mismatch spectrum at fs/4 against thermometer and first-order selection)
      - open
    * - 14
      - A compute reset shorter than a ``clk_ahb`` period resets only the compute half of the bridge, and ``ahb_hreadyout`` stays low for good.
@@ -142,7 +142,7 @@ Second review of the plan
      - With the transition count added for every cell, the busiest on cell is the one turned off when the code falls.
      - medium
      - The count is added for an off cell and subtracted for an on cell, with an offset of 31.
-     - model test ``test_transition_sign``
+     - model test ``test_busier_cell_stays_on_when_code_falls``
      - open
 
 Review of the specification changes
@@ -165,12 +165,12 @@ before the RTL was written, with a small model of the selection loop.
      - Zero input with one sample of -32768 (k = 16, 0, 16, 16 and so on): the signed terms read the drive of two samples back, so even and odd samples keep two different selections and 30 cells toggle every sample for ever.
      - high
      - A cell whose drive changed between samples n-3 and n-2 gets the neutral transition and timing terms.
-     - model test ``test_no_toggle_lock``; bench run ``timing_only``
+     - model test ``test_no_toggle_lock``; every bench run that compares drives with the model
      - open
    * - 20
      - The count c - floor(c / 8) never decays below 8, so a cell that switched once keeps a penalty for ever.
      - low
-     - The decay is ceil(c / 8).
+     - The decay is ceil(c / 8), and a transition adds 8, so the count still reaches its limit of 31.
      - model test ``test_count_decay``
      - open
    * - 21

@@ -174,7 +174,7 @@ Each of the 31 unary cells i holds:
      - w[n] = sat(31 sel[n] - k[n] - w[n-2])
    * - transition count c
      - 5-bit unsigned, saturating at 31
-     - c[n] = min(31, c[n-1] - ceil(c[n-1] / 8) + 4 t[n])
+     - c[n] = min(31, c[n-1] - ceil(c[n-1] / 8) + 8 t[n])
    * - drive state d
      - 1 bit
      - d[n] = sel[n]
