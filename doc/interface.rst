@@ -145,7 +145,8 @@ Tile ports
 
 Every tile input enters on the west edge, with ``clk_core`` at the middle of
 that edge, and every output leaves on the east edge. All are on ``clk_core``.
-Each input except ``clk_en`` is registered at the tile's west edge.
+Each functional input except ``clk_en`` is registered at the tile's west edge.
+``scan_en`` goes straight to the scan flops and the clock gates' test enables.
 
 .. list-table::
    :header-rows: 1

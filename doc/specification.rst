@@ -121,10 +121,10 @@ Data flow
      - saturation, offset binary, thermometer count k and the 5 binary LSBs
    * - L1
      - cost unit, comparators
-     - 31 costs from the cell states, all pairwise comparisons, first levels of each rank count
+     - 31 costs from the cell states, all 465 pairwise comparisons
    * - L2
      - rank and selector
-     - rest of each rank count, selection, cell state update
+     - each cell's rank count, selection, cell state update
    * - O
      - output register
      - ``drv_unary[30:0]`` and ``drv_binary[4:0]`` at the east edge
@@ -133,6 +133,9 @@ The other inputs (``rst_core``, ``tbl_write``, ``tbl_word``, ``tbl_data``,
 ``tbl_busy``, ``swap_arm``) are registered at the west edge on the free clock
 branch and are never cleared by ``chan_en``, so loads and arms reach a
 disabled channel and a disable during a load drops no word.
+
+A cleared stage carries k = 0 and LSBs 0, not the zero-sample code, so a
+cleared pipeline drives all low.
 
 A cycle without ``smp_valid`` is a zero sample, because the DAC must be driven
 every cycle and the noise-shaping states must keep running. ``smp_mark`` is
@@ -180,7 +183,7 @@ Each of the 31 unary cells i holds:
      - d[n] = sel[n]
    * - previous drive state p
      - 1 bit
-     - p[n] = d[n-1]
+     - p[n] = d[n-1], kept as the change flag d[n] xor d[n-1]
    * - active rise and fall values
      - 8 bits each, unsigned
      - copied from the shadow values at a swap
@@ -264,8 +267,12 @@ compare is folded into each cell's carry-save count by adding -k as an
 operand and taking the sign.
 
 The loop is two cycles. L1 of sample n+1 runs in the same cycle as L2 of
-sample n. The register between the loop's two cycles sits inside each rank's
-carry-save tree. The next states for a selected and an unselected cell are
+sample n. The register between the loop's two cycles holds the 465 pair
+results (one bit for each pair of cells, set when the lower index wins), with
+k, the binary LSBs and w[n-2] beside them. Its place is chosen from placed
+timing: with the comparators alone in L1 the two cycles are about equal, and
+the register can move into the first levels of the count if L2 turns out
+long. The next states for a selected and an unselected cell are
 computed in parallel with the rank count, and the selection only multiplexes
 them.
 

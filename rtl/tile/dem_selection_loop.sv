@@ -1,0 +1,77 @@
+module dem_selection_loop #(
+  parameter int COST_W = dem_pkg::COST_W
+) (
+  input  logic             clk,
+  input  logic             clear,
+  input  logic [4:0]       k,
+  input  logic [11:0]      weights,
+  input  logic [30:0][7:0] rise,
+  input  logic [30:0][7:0] fall,
+  output logic [30:0]      drive
+);
+
+  logic [4:0]              k_l1;
+  logic [30:0][6:0]        w;
+  logic [30:0][4:0]        c;
+  logic [30:0]             d;
+  logic [30:0]             switched;
+  logic [30:0][COST_W-1:0] cost;
+  logic [30:0][29:0]       beaten;
+  logic [30:0]             select;
+
+  // l1: costs from the states after sample n-2, compared in pairs
+  dem_cost_unit #(
+    .COST_W (COST_W)
+  ) u_cost_unit (
+    .clk      (clk),
+    .clear    (clear),
+    .weights  (weights),
+    .w        (w),
+    .c        (c),
+    .d        (d),
+    .switched (switched),
+    .rise     (rise),
+    .fall     (fall),
+    .cost     (cost)
+  );
+
+  dem_comparator_array #(
+    .COST_W (COST_W)
+  ) u_comparator_array (
+    .clk    (clk),
+    .clear  (clear),
+    .cost   (cost),
+    .beaten (beaten)
+  );
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      k_l1 <= '0;
+    end else begin
+      k_l1 <= k;
+    end
+  end
+
+  // l2: rank counts and state updates
+  for (genvar i = 0; i < 31; i++) begin : g_cell
+    dem_rank_counter u_rank_counter (
+      .beaten (beaten[i]),
+      .k      (k_l1),
+      .select (select[i])
+    );
+
+    dem_cell_state u_cell_state (
+      .clk      (clk),
+      .clear    (clear),
+      .k        (k_l1),
+      .select   (select[i]),
+      .w        (w[i]),
+      .c        (c[i]),
+      .d        (d[i]),
+      .switched (switched[i])
+    );
+  end
+
+  assign drive = d;
+
+endmodule
