@@ -1,0 +1,32 @@
+module dem_driver (
+  input  logic        clk_core,
+  input  logic        reset,
+  input  logic        clk_en,
+  input  logic        chan_en,
+  input  logic        scan_en,
+  input  logic [30:0] tile_unary,
+  input  logic [4:0]  tile_binary,
+  output logic [30:0] drv_unary,
+  output logic [4:0]  drv_binary
+);
+
+  logic driver_clock;
+
+  dem_clock_gate u_gate (
+    .clk         (clk_core),
+    .enable      (clk_en | reset),
+    .test_enable (scan_en),
+    .gated_clk   (driver_clock)
+  );
+
+  always_ff @(posedge driver_clock) begin
+    if (reset | ~chan_en) begin
+      drv_unary <= '0;
+      drv_binary <= '0;
+    end else begin
+      drv_unary <= tile_unary;
+      drv_binary <= tile_binary;
+    end
+  end
+
+endmodule
