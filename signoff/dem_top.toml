@@ -1,0 +1,77 @@
+include = "signoff/dem_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[vars]
+tile_views = "build/dem_tile/results/asap7/dem_tile/base"
+
+[files]
+synth = "build/dem_top/results/asap7/dem_top/base/1_2_yosys.v"
+odb = "build/dem_top/results/asap7/dem_top/base/6_final.odb"
+gds = "build/dem_top/results/asap7/dem_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dem_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dem_top_shift.sdc"]
+
+[[macro]]
+name = "dem_tile"
+lef = "$tile_views/dem_tile.lef"
+gds = "$tile_views/6_final.gds"
+lib = { slow = "$tile_views/dem_tile_slow.lib", typical = "$tile_views/dem_tile_typ.lib", fast = "$tile_views/dem_tile_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ahb_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the pins control the resets in scan capture, and the pins are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_ahb_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain by dem_reset_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data, which the scan flops ignore while scan_en is 0"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "test controls, held constant in each mode and changed only between test sessions"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.fabric_request", "u_bridge.core_acknowledge"]
+reason = "four-phase request and acknowledge of the clock-domain bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.fabric_reset_request", "u_bridge.core_reset_request", "u_bridge.u_fabric_reset_sync.sync_out", "u_bridge.u_core_reset_sync.sync_out"]
+reason = "bridge reset requests and their echoes, which reset both halves of the bridge together"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_size", "u_ahb_slave.request_wdata"]
+reason = "held by the fabric half until the acknowledge returns, and sampled by the compute half only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_data", "u_bridge.response_error"]
+reason = "held by the compute half until the request falls, and sampled by the fabric half only after the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis and the chains are stitched after placement"
