@@ -1,0 +1,2 @@
+# supplies of cells added since the grid
+global_connect
