@@ -319,8 +319,8 @@ Where requests meet
      - The upper half ends with ERROR and writes nothing. The staged half of A is kept.
    * - Narrow table write
      - ERROR. Neither the SRAM nor the staging register changes.
-   * - Access that starts during a compute or a fabric reset
-     - ERROR, no effect.
+   * - Access that starts during a compute reset
+     - ERROR, no effect. While ``rst_ahb_n`` is low, masters issue only IDLE transfers.
    * - Access waiting on the bridge when either reset arrives
      - ERROR. The access has either no effect or its complete effect, and software repeats it.
    * - Access in the first cycle after either reset ends
@@ -342,3 +342,7 @@ model gives from reset for the samples taken from that edge on, because the
 disable cleared every cell state, the requantizer history and the pipeline.
 With zero samples at the start, the first drive that is not all low (16 unary
 cells on, binary LSBs 0) is the drive of the first sample taken.
+
+A swap armed by a ``SWAP_ARM`` write reaches the tile's flag within 16
+``clk_core`` cycles of the write's completion. After ``rst_core_n`` falls,
+every drive is low within 16 ``clk_core`` cycles.

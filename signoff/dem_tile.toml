@@ -6,6 +6,10 @@ synth = "build/dem_tile/results/asap7/dem_tile/base/1_2_yosys.v"
 odb = "build/dem_tile/results/asap7/dem_tile/base/6_final.odb"
 gds = "build/dem_tile/results/asap7/dem_tile/base/6_final.gds"
 
+# the bench is the top's, which holds the table SRAMs
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dem_tile_func.sdc"]
