@@ -74,8 +74,12 @@ Bridge reset
   only once that reset is low and the other domain has echoed the request back
   through a synchronizer pair. Each half is held in reset while its own reset,
   its own request or the synchronized copy of the other domain's request is
-  high. The request registers and the synchronizers of the requests and their
-  echoes are cleared by no reset, so the handshake always completes. A
+  high. A request rises only once the echo of the previous one has fallen, so
+  the echo that clears a request is always its own. A reset that arrives while
+  the previous echo is still high waits in a pending flag, which holds its own
+  half in reset until the request can rise. The request registers, the pending
+  flags and the synchronizers of the requests and their echoes are cleared by
+  no reset, so the handshake always completes. A
   one-cycle reset in either domain therefore resets both halves for at least
   the round trip of the echo, and a long reset keeps the other half in reset
   for its whole length.

@@ -28,11 +28,13 @@ module dem_cdc_bridge (
 
   logic fabric_request;
   logic fabric_reset_request;
+  logic fabric_reset_pending;
   logic acknowledge_at_fabric;
   logic core_reset_request_at_fabric;
   logic fabric_reset_echo;
   logic core_acknowledge;
   logic core_reset_request;
+  logic core_reset_pending;
   logic request_at_core;
   logic fabric_reset_request_at_core;
   logic core_reset_echo;
@@ -82,18 +84,43 @@ module dem_cdc_bridge (
   );
 
   // A reset request stays set while its own reset is high and clears on the
-  // echo. The requests and the synchronizers have no reset, so the round
-  // trip always completes.
+  // echo. The requests, the pending flags and the synchronizers have no
+  // reset, so the round trip always completes.
+  // a request rises only after the previous echo has fallen, so the echo
+  // that clears it is its own, and a reset that comes sooner waits in the
+  // pending flag, which holds this half in reset meanwhile
+  // the wait is tested ahead of the set so that four-state simulation
+  // leaves power-up with the request set
   always_ff @(posedge clk_ahb) begin
-    fabric_reset_request <= rst_ahb | (fabric_reset_request & ~fabric_reset_echo);
+    if (fabric_reset_request) begin
+      fabric_reset_request <= rst_ahb | ~fabric_reset_echo;
+    end else if (fabric_reset_echo) begin
+      fabric_reset_request <= 1'b0;
+    end else begin
+      fabric_reset_request <= rst_ahb | fabric_reset_pending;
+    end
+  end
+
+  always_ff @(posedge clk_ahb) begin
+    fabric_reset_pending <= (rst_ahb | fabric_reset_pending) & ~fabric_reset_request & fabric_reset_echo;
   end
 
   always_ff @(posedge clk_core) begin
-    core_reset_request <= rst_core | (core_reset_request & ~core_reset_echo);
+    if (core_reset_request) begin
+      core_reset_request <= rst_core | ~core_reset_echo;
+    end else if (core_reset_echo) begin
+      core_reset_request <= 1'b0;
+    end else begin
+      core_reset_request <= rst_core | core_reset_pending;
+    end
   end
 
-  assign fabric_reset = rst_ahb | fabric_reset_request | core_reset_request_at_fabric;
-  assign core_reset = rst_core | core_reset_request | fabric_reset_request_at_core;
+  always_ff @(posedge clk_core) begin
+    core_reset_pending <= (rst_core | core_reset_pending) & ~core_reset_request & core_reset_echo;
+  end
+
+  assign fabric_reset = rst_ahb | fabric_reset_request | fabric_reset_pending | core_reset_request_at_fabric;
+  assign core_reset = rst_core | core_reset_request | core_reset_pending | fabric_reset_request_at_core;
 
   // fabric half
   always_ff @(posedge clk_ahb) begin

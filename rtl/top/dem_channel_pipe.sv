@@ -20,12 +20,16 @@ module dem_channel_pipe (
   // The stages carry no reset of their own. They settle from the register
   // file within three cycles, and the reset travels in step with the
   // enables, so clk_en_row is high whenever the tile's registered reset is.
+  // keep holds one copy per channel, which flat synthesis would otherwise
+  // merge into one reset chain that drives every row
+  (* keep *)
   always_ff @(posedge clk_core) begin
     down_first <= {reset, chan_en, clk_en, swap_arm};
     down_second <= down_first;
   end
 
   // tile clock tap
+  (* keep *)
   always_ff @(posedge clk_core) begin
     reset_row <= down_second[3];
     chan_en_row <= down_second[2];
