@@ -116,7 +116,7 @@ Data flow
      - Work
    * - I
      - input register
-     - captures ``smp_data``, ``smp_valid``, ``smp_mark``, ``chan_en`` and ``cost_weight`` at the west edge
+     - captures ``smp_data``, ``smp_valid``, ``smp_mark`` and ``chan_en`` at the west edge, and ``cost_weight`` in one copy for each group of eight cells, placed with the group
    * - Q1
      - requantizer
      - error-feedback sum v and the six dropped bits r

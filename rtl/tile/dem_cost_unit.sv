@@ -1,30 +1,25 @@
 module dem_cost_unit #(
   parameter int COST_W = dem_pkg::COST_W
 ) (
-  input  logic                    clk,
-  input  logic                    clear,
-  input  logic [11:0]             weights,
-  input  logic [30:0][6:0]        w,
-  input  logic [30:0][4:0]        c,
-  input  logic [30:0]             d,
-  input  logic [30:0]             switched,
-  input  logic [30:0][7:0]        rise,
-  input  logic [30:0][7:0]        fall,
-  output logic [30:0][COST_W-1:0] cost
+  input  logic                            clk,
+  input  logic                            clear,
+  input  logic [dem_pkg::GROUPS-1:0][2:0] shift_a,
+  input  logic [dem_pkg::GROUPS-1:0][2:0] shift_b,
+  input  logic [dem_pkg::GROUPS-1:0][3:0] shift_e,
+  input  logic [30:0][6:0]                w,
+  input  logic [30:0][4:0]                c,
+  input  logic [30:0]                     d,
+  input  logic [30:0]                     switched,
+  input  logic [30:0][7:0]                rise,
+  input  logic [30:0][7:0]                fall,
+  output logic [30:0][COST_W-1:0]         cost
 );
 
-  logic [3:0]  shift_a;
-  logic [3:0]  shift_b;
-  logic [3:0]  shift_e;
-  logic [9:0]  largest;
-  logic        weights_fit;
   logic [30:0] saturated;
 
-  assign shift_a = weights[3:0];
-  assign shift_b = weights[7:4];
-  assign shift_e = weights[11:8];
-
   for (genvar i = 0; i < 31; i++) begin : g_cell
+    localparam int GROUP = i / dem_pkg::GROUP_CELLS;
+
     logic [6:0] a;
     logic [5:0] b;
     logic [8:0] e;
@@ -41,9 +36,9 @@ module dem_cost_unit #(
     dem_carry_save_adder #(
       .WIDTH (9)
     ) u_terms (
-      .x     ({2'b00, a >> shift_a}),
-      .y     ({3'b000, b >> shift_b}),
-      .z     (e >> shift_e),
+      .x     ({2'b00, a >> shift_a[GROUP]}),
+      .y     ({3'b000, b >> shift_b[GROUP]}),
+      .z     (e >> shift_e[GROUP]),
       .sum   (sum),
       .carry (carry)
     );
@@ -54,14 +49,23 @@ module dem_cost_unit #(
     assign cost[i] = saturated[i] ? '1 : low[COST_W-1:0];
   end
 
-  // largest sum at these weights
-  assign largest = {3'b000, 7'd127 >> shift_a} + {4'b0000, 6'd62 >> shift_b} + {1'b0, 9'd510 >> shift_e};
-  assign weights_fit = largest < 10'(2 ** COST_W);
+  // largest sum at each group's weights
+  for (genvar group = 0; group < dem_pkg::GROUPS; group++) begin : g_bound
+    localparam int FIRST = group * dem_pkg::GROUP_CELLS;
+    localparam int LAST = (FIRST + dem_pkg::GROUP_CELLS > 31) ? 30 : FIRST + dem_pkg::GROUP_CELLS - 1;
 
-  // checked only while the loop runs, since states and weights are unknown before reset.
-  always @(posedge clk) begin
-    if (!clear) begin
-      cost_fits: assert (!(weights_fit && |saturated));
+    logic [9:0] largest;
+    logic       weights_fit;
+
+    assign largest = {3'b000, 7'd127 >> shift_a[group]} + {4'b0000, 6'd62 >> shift_b[group]} + {1'b0, 9'd510 >> shift_e[group]};
+    assign weights_fit = largest < 10'(2 ** COST_W);
+
+    // every state value gives a term inside its range, so a saturated cost at
+    // weights that fit is a design error, whatever the registers hold
+    always @(posedge clk) begin
+      if (!clear) begin
+        cost_fits: assert (!(weights_fit && |saturated[LAST:FIRST]));
+      end
     end
   end
 

@@ -22,28 +22,32 @@ module dem_tile #(
   output logic [3:0]  scan_out
 );
 
-  logic             reset;
-  logic             table_write;
-  logic             table_busy;
-  logic             arm;
-  logic             table_bus_clock;
-  logic [2:0]       table_word;
-  logic [63:0]      table_data;
-  logic             core_clock;
-  logic             enabled;
-  logic             clear;
-  logic [11:0]      weights;
-  logic             live_i;
-  logic [15:0]      sample_i;
-  logic             mark_i;
-  logic             mark_q1;
-  logic [4:0]       k_q2;
-  logic [4:0]       lsb_q2;
-  logic [4:0]       lsb_l1;
-  logic [4:0]       lsb_l2;
-  logic [30:0][7:0] rise;
-  logic [30:0][7:0] fall;
-  logic [30:0]      drive;
+  logic                            reset;
+  logic                            table_write;
+  logic                            table_busy;
+  logic                            arm;
+  logic                            table_bus_clock;
+  logic [2:0]                      table_word;
+  logic [63:0]                     table_data;
+  logic                            core_clock;
+  logic                            enabled;
+  logic                            clear;
+  logic [2:0]                      shift_a_next;
+  logic [2:0]                      shift_b_next;
+  logic [dem_pkg::GROUPS-1:0][2:0] shift_a;
+  logic [dem_pkg::GROUPS-1:0][2:0] shift_b;
+  logic [dem_pkg::GROUPS-1:0][3:0] shift_e;
+  logic                            live_i;
+  logic [15:0]                     sample_i;
+  logic                            mark_i;
+  logic                            mark_q1;
+  logic [4:0]                      k_q2;
+  logic [4:0]                      lsb_q2;
+  logic [4:0]                      lsb_l1;
+  logic [4:0]                      lsb_l2;
+  logic [30:0][7:0]                rise;
+  logic [30:0][7:0]                fall;
+  logic [30:0]                     drive;
 
   // free branch port registers
   always_ff @(posedge clk_core) begin
@@ -93,10 +97,30 @@ module dem_tile #(
   always_ff @(posedge core_clock) begin
     if (reset) begin
       enabled <= 1'b0;
-      weights <= '0;
     end else begin
       enabled <= chan_en;
-      weights <= cost_weight;
+    end
+  end
+
+  // any shift of 7 or more clears the 7-bit and 6-bit terms, so those two
+  // shifts are clamped to 3 bits ahead of the register.
+  assign shift_a_next = cost_weight[3] ? 3'd7 : cost_weight[2:0];
+  assign shift_b_next = cost_weight[7] ? 3'd7 : cost_weight[6:4];
+
+  // Each group of cells has its own copy of the shifts, placed with the
+  // group. The copies are kept so that synthesis does not merge them.
+  for (genvar g = 0; g < dem_pkg::GROUPS; g++) begin : g_weights
+    (* keep *)
+    always_ff @(posedge core_clock) begin
+      if (reset) begin
+        shift_a[g] <= '0;
+        shift_b[g] <= '0;
+        shift_e[g] <= '0;
+      end else begin
+        shift_a[g] <= shift_a_next;
+        shift_b[g] <= shift_b_next;
+        shift_e[g] <= cost_weight[11:8];
+      end
     end
   end
 
@@ -152,7 +176,9 @@ module dem_tile #(
     .clk     (core_clock),
     .clear   (clear),
     .k       (k_q2),
-    .weights (weights),
+    .shift_a (shift_a),
+    .shift_b (shift_b),
+    .shift_e (shift_e),
     .rise    (rise),
     .fall    (fall),
     .drive   (drive)
