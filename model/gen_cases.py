@@ -150,6 +150,8 @@ def sustained(random, cost_width):
         3: weight(cost_width, 0, 1, 1),
         4: weight(cost_width, 0, -1, 0),
         5: weight(cost_width, 0, 0, 1),
+        # fine timing shift, so the low bits of the table values order the cells
+        6: weight(cost_width, 2, 1, -3),
         7: weight(cost_width, 1, 1, 1),
     }
     case.arms = [0x7F]
@@ -175,6 +177,10 @@ def partial(random, cost_width):
         case.table(channel, random.randint(model.SETS), realistic_table(random))
     case.weights = {channel: weight(cost_width) for channel in range(model.CHANNELS)}
     case.weights[5] = model.pack_weight(15, 15, 15)
+
+    # one term alone at full resolution
+    case.weights[1] = model.pack_weight(max(0, 7 - cost_width), 15, 15)
+    case.weights[2] = model.pack_weight(15, max(0, 6 - cost_width), 15)
     case.arms = [0x13]
     case.marks(0, [700])
     case.marks(1, [0])
