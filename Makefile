@@ -7,9 +7,12 @@ SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-build = $(CURDIR)/build/$(BLOCK)
+work ?= $(CURDIR)/build
+build = $(work)/$(BLOCK)
 results = $(build)/results/asap7/$(BLOCK)/base
 logs = $(build)/logs/asap7/$(BLOCK)/base
+objects = $(build)/objects/asap7/$(BLOCK)/base
+stamps = $(build)/stamps
 
 rtl = $(wildcard rtl/*.sv rtl/common/*.sv rtl/$(patsubst dem_%,%,$(BLOCK))/*.sv)
 sdc = $(wildcard constraints/$(BLOCK)_*.sdc)
@@ -21,10 +24,21 @@ block_flow = $(wildcard flow/$(BLOCK)/*)
 dont_use_synth = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The steps named in one call depend on each other, so the flow's make runs
+# them one at a time also under make -j.
+orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(BLOCK)/config.mk WORK_HOME=$(build) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan global-place place repair check-flow check-floorplan signoff-early ci ci-tile clean-block
+# A stage is redone when the content of its inputs changes, not their dates,
+# so that a new checkout reuses an intact build. Each stamp holds the hashes
+# of its stage's inputs and settings, and is rewritten only when they change.
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(1)'; sha1sum $(filter-out FORCE,$^) | sed 's| .*/| |'; } > $@.$$$$; \
+if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "$(BLOCK) $(@F): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan global-place place repair abstract check-flow check-floorplan signoff-early clean-block FORCE
 
 synth: $(results)/1_synth.odb
 floorplan: $(results)/2_floorplan.odb
@@ -33,21 +47,73 @@ place: $(results)/3_place.odb
 repair: $(results)/3_6_place_repair_timing.odb
 
 # stages
-$(results)/1_synth.odb: $(rtl) $(sdc) flow/lib/synth.tcl flow/lib/setup.mk flow/$(BLOCK)/config.mk
+# Each stage reads the database and the constraints that the one before wrote.
+$(results)/%.sdc: $(results)/%.odb ;
+
+$(stamps)/synth: $(rtl) $(sdc) flow/lib/synth.tcl flow/lib/setup.mk flow/$(BLOCK)/config.mk FORCE
+	$(call stamp,$(dont_use_synth))
+
+$(results)/1_synth.odb: $(stamps)/synth
 	$(orfs) clean_synth
 	$(orfs) DONT_USE_CELLS="$(dont_use_synth)" synth
 
-$(results)/2_floorplan.odb: $(results)/1_synth.odb $(block_flow) flow/lib/scan.tcl
+$(stamps)/floorplan: $(results)/1_synth.odb $(results)/1_synth.sdc $(block_flow) flow/lib/scan.tcl FORCE
+	$(call stamp,$(dont_use))
+
+$(results)/2_floorplan.odb: $(stamps)/floorplan
 	$(orfs) DONT_USE_CELLS="$(dont_use)" do-floorplan
 
-$(results)/3_3_place_gp.odb: $(results)/2_floorplan.odb flow/lib/connect.tcl
+$(stamps)/global-place: $(results)/2_floorplan.odb $(results)/2_floorplan.sdc flow/lib/connect.tcl FORCE
+	$(call stamp,$(dont_use))
+
+$(results)/3_3_place_gp.odb: $(stamps)/global-place
 	$(orfs) DONT_USE_CELLS="$(dont_use)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(results)/3_place.odb: $(results)/3_3_place_gp.odb
+$(stamps)/place: $(results)/3_3_place_gp.odb $(results)/2_floorplan.sdc flow/lib/connect.tcl FORCE
+	$(call stamp,$(dont_use))
+
+$(results)/3_place.odb: $(stamps)/place
 	$(orfs) DONT_USE_CELLS="$(dont_use)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(results)/3_6_place_repair_timing.odb: $(results)/3_place.odb
+$(stamps)/repair: $(results)/3_place.odb $(results)/3_place.sdc flow/lib/connect.tcl FORCE
+	$(call stamp,$(dont_use))
+
+$(results)/3_6_place_repair_timing.odb: $(stamps)/repair
 	$(orfs) DONT_USE_CELLS="$(dont_use)" do-3_6_place_repair_timing
+
+# views
+# They come from the repaired placement until the block is routed.
+abstract_source ?= 3_6_place_repair_timing
+abstract_odb = $(results)/$(abstract_source).odb
+abstract: $(results)/$(BLOCK).lef $(addprefix $(results)/$(BLOCK)_,slow.lib typ.lib fast.lib)
+
+$(stamps)/abstract: $(abstract_odb) constraints/$(BLOCK)_func.sdc flow/lib/liberty_view.tcl flow/lib/lef_view.tcl FORCE
+	$(call stamp,$(abstract_source))
+
+$(results)/$(BLOCK).lef: $(stamps)/abstract
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/lib/lef_view.tcl RUN_LOG_NAME_STEM=lef_view VIEW_ODB=$(abstract_odb) VIEW_LEF=$@
+
+# Each corner is written in a session of its own, since with several corners
+# loaded every view gets the slow clock-to-output. The driving cells are left
+# out, because write_timing_model counts the clock port's driver into every arc.
+$(results)/$(BLOCK)_%.lib: $(stamps)/abstract
+	mkdir -p $(objects)
+	sed '/^set_driving_cell/d' constraints/$(BLOCK)_func.sdc > $(objects)/view_$*.sdc
+	$(orfs) CORNERS=$* run RUN_SCRIPT=$(CURDIR)/flow/lib/liberty_view.tcl RUN_LOG_NAME_STEM=liberty_view_$* \
+	  VIEW_ODB=$(abstract_odb) VIEW_SDC=$(objects)/view_$*.sdc VIEW_LIB=$@
+
+# tile views at the top
+# The tile's own make keeps its views current, and the top's stamp takes
+# their content, so a new view redoes the top from synthesis.
+ifeq ($(BLOCK),dem_top)
+tile_views = $(work)/dem_tile/results/asap7/dem_tile/base
+tile_view_files = $(tile_views)/dem_tile.lef $(addprefix $(tile_views)/dem_tile_,slow.lib typ.lib fast.lib)
+orfs += TILE_VIEWS=$(tile_views)
+$(stamps)/synth: $(tile_view_files)
+
+$(tile_view_files) &: FORCE
+	$(MAKE) --no-print-directory BLOCK=dem_tile abstract
+endif
 
 # checks
 check-flow: $(results)/3_3_place_gp.odb
@@ -57,13 +123,55 @@ check-flow: $(results)/3_3_place_gp.odb
 check-floorplan: $(results)/3_3_place_gp.odb
 	$(orfs) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$<
 
-signoff-early: $(results)/3_3_place_gp.odb
-	signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) --early $(results)/3_3_place_gp.odb --out $(build)/signoff-early
+# The top is not placed in ci, so its early run reads the synthesized netlist.
+# The tile's views have no scan arcs until its chains are stitched after
+# placement, and the top's false paths on its scan ports would then match
+# nothing. The early run therefore takes the tile as a black box.
+early_input = $(results)/3_3_place_gp.odb
+ifeq ($(BLOCK),dem_top)
+early_input = $(results)/1_2_yosys.v
+early_vars = -D tile_views=none
+$(results)/1_2_yosys.v: $(results)/1_synth.odb ;
+endif
 
-ci: check-flow check-floorplan signoff-early
-
-ci-tile:
-	$(MAKE) BLOCK=dem_tile ci
+signoff-early: $(early_input)
+	signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) --early $< $(early_vars) --out $(build)/signoff-early
 
 clean-block:
 	rm -rf $(build)
+
+# ci
+# The top's synthesis needs only the tile's pins and outline, so its views
+# come from the tile's floorplan, and the top runs beside the tile's
+# placement and checks.
+ci_work = $(CURDIR)/build/ci
+ci_cores ?= 5
+ci_make = $(MAKE) --no-print-directory work=$(ci_work) NUM_CORES=$(ci_cores) abstract_source=2_floorplan
+function_checks = lock,design,bench,mutants
+
+.PHONY: ci ci-model ci-function-tile ci-function-top ci-tile-floorplan ci-tile ci-top xcheck
+
+ci:
+	$(MAKE) --no-print-directory -k -j 8 ci-model ci-function-tile ci-function-top ci-tile ci-top xcheck
+
+ci-model:
+	OPENBLAS_NUM_THREADS=1 python3 -m pytest -q model/tests
+	python3 model/gen_cases.py --check
+
+ci-function-tile:
+	signoff run signoff/dem_tile.toml --only $(function_checks) --out $(ci_work)/dem_tile-function -j 3
+
+ci-function-top:
+	signoff run signoff/dem_top.toml --only $(function_checks) --out $(ci_work)/dem_top-function -j 6
+
+ci-tile-floorplan:
+	$(ci_make) BLOCK=dem_tile floorplan
+
+ci-tile: ci-tile-floorplan
+	$(ci_make) BLOCK=dem_tile check-flow check-floorplan signoff-early
+
+ci-top: ci-tile-floorplan
+	$(ci_make) BLOCK=dem_top signoff-early
+
+xcheck:
+	bash scripts/xcheck/run.sh

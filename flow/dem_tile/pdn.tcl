@@ -7,11 +7,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails on M1 and M2, straps on M5 and M6
 # The M6 straps are the tile's supply pins. Their pitch equals the tile height
 # step, so the top's M8 straps at the same pitch land on them in every tile.
+# VDD and VSS lie half a pitch apart, which leaves room for M8 straps of
+# 1.6 um above each of them.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.897 -starts_with POWER
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}

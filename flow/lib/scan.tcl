@@ -78,3 +78,9 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 904 "scan: $swapped flops swapped, $gates clock gates on scan_en"
+
+# enable tree
+# The functional constraints hold scan_en at 0, and the flow neither buffers
+# a port under case analysis nor repairs a constant net. The enable is freed
+# here, so that its port is buffered and its fanout gets a tree.
+unset_case_analysis [get_ports scan_en]
