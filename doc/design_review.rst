@@ -7,7 +7,8 @@ failing case in short, its severity, the fix taken into the specification,
 and the test or run that covers it. Bench runs are named by their
 ``+test=`` plusarg, model tests by their file under ``model/tests``. The state
 column says whether the covering test has run and passed on the design as it
-stands.
+stands. "Passed on RTL" means that the four-state reset simulation has run
+on the RTL but not yet on a netlist.
 
 Review of the plan
 ------------------
@@ -26,74 +27,74 @@ Review of the plan
      - Timing weight alone, rise 20 and fall 40 on every cell, constant k = 16: with the fall value added for an on cell, on cells cost more and 30 cells swap every second sample.
      - high
      - Timing term is the rise value for an off cell and minus the fall value for an on cell, with an offset of 255.
-     - model test ``test_timing_sign``; bench run ``timing_only`` (no cell switches once settled)
-     - open
+     - model test ``test_timing_term_alone_keeps_cells_in_place``; bench run ``timing_only`` (no cell switches once settled)
+     - passed
    * - 2
      - A disabled channel freezes its last drive behind the stopped gates, gated flops miss the reset, and old samples come out on enable.
      - high
      - Disable sequence: ``chan_en`` falls first and clears feeder, tile and driver while clocks run, ``clk_en`` falls 8 cycles later; enable raises ``clk_en`` first; ``clk_en`` is held high in reset.
      - bench run ``enable``; four-state reset simulation with all channels disabled
-     - open
+     - passed on RTL
    * - 3
      - A load or swap arm sent to a disabled channel is lost under the stopped root gate.
      - high
      - Table banks and the swap flag sit on the tile's free clock branch behind their own leaf gates.
      - bench run ``load_swap``
-     - open
+     - passed
    * - 4
      - Weights (1, 1, 1) with multipliers and tables of 70 to 120 saturate every cost, so all cells tie and shaping is lost.
      - medium
      - Weights are right shifts; the specification gives term widths and the shifts for which the largest sum fits ``COST_W`` bits.
-     - model test ``test_cost_bound``; saturation assertion in the cost unit during every bench run
-     - open
+     - model test ``test_documented_shifts_fit_before_saturation``; saturation assertion in the cost unit during every bench run
+     - passed
    * - 5
      - A stale acknowledge from a bridge half that missed a reset ends the master's next access.
      - high
      - Both halves reset together by either reset; an access not yet performed is dropped; each half rejoins after seeing the other's signal low.
      - bench runs ``core_reset`` and ``ahb_reset``
-     - open
+     - passed
    * - 6
      - A marked sample in the middle of a load swaps in half of the new set.
      - medium
      - A swap is taken only by a marked sample while no load to the channel is busy; a pending arm shows in ``STATUS``.
      - bench run ``load_swap``
-     - open
+     - passed
    * - 7
      - A narrow or single-half table write corrupts neighbouring cells.
      - medium
      - 32-bit pairs only, lower half first, a valid bit per half, ERROR otherwise.
      - bench run ``table_writes``
-     - open
+     - passed
    * - 8
      - The selection loop does not fit two cycles at SS in RVT.
      - high
      - Shift weights, the middle register inside the rank tree, LVT as base flavour, SLVT by repair within 25%.
      - placed timing of the tile at SS; SLVT share script
-     - open
+     - met at placement, open until routed
    * - 9
      - A root-gate enable register on the tile's ungated clock is far ahead of the gated registers and breaks the port-register skew.
      - high
      - ``clk_en`` is a tile input, registered in the top at the tile's clock tap.
      - the tile's sign-off clocks check at every corner
-     - open
+     - not run
    * - 10
      - A 100 by 50 um tile cannot hold 22,000 cells at 52%.
      - medium
      - The tile outline follows from the first synthesis at 52%, keeping 2:1.
      - first synthesis area and the floorplan check's utilization figure
-     - open
+     - passed
    * - 11
      - An M8 and M9 grid alone reaches neither the SRAMs nor the top's cells, and one feed point per bump exceeds the top's drop share.
      - medium
      - Rails and M5 to M7 straps in the top's own area, an M5 macro grid over each SRAM, each bump feeding the M9 strap length under its pad.
      - the top's sign-off grid, macros and ir checks
-     - open
+     - not run
    * - 12
      - Tile M6 straps at 5.4 um against a 62 um tile pitch miss the top's M8 straps on every second tile.
      - medium
      - Tile height and pitch are whole multiples of 5.4 um.
      - the top's sign-off grid check and the floorplan check of the pitch
-     - open
+     - floorplan check passed, grid not run
 
 Second review of the plan
 -------------------------
@@ -113,37 +114,37 @@ Second review of the plan
      - high
      - Each cell keeps w[n] = 31 sel[n] - k[n] - w[n-2], which shapes mismatch by 1 + z^-2; the cost term is 63 - w[n-2].
      - model test ``test_mismatch_is_shaped_at_quarter_rate`` (mismatch spectrum at fs/4 against thermometer and first-order selection)
-     - open
+     - passed
    * - 14
      - A compute reset shorter than a ``clk_ahb`` period resets only the compute half of the bridge, and ``ahb_hreadyout`` stays low for good.
      - high
      - A reset request per domain, held until the other domain echoes it; each half is held in reset while either request is seen.
      - bench run ``core_reset`` (pulse of a few ``clk_core`` cycles in mid-access)
-     - open
+     - passed
    * - 15
      - The tile cannot tell that a load is running, so a marked sample taken just before the first word copies a mixed set.
      - high
      - Tile input ``tbl_busy`` from the load command to the last word, aligned with ``tbl_write``; tile output ``swap_pending``.
      - bench run ``load_swap``
-     - open
+     - passed
    * - 16
      - A write issued in the first cycle after ``rst_ahb_n`` rises, with ``ahb_hready`` driven by another slave, is not recorded and gets OKAY.
      - high
      - Address-phase capture registers are cleared by no reset; a transfer captured in reset is answered with wait states and ERROR.
      - bench run ``ahb_reset`` with ``ahb_hready`` driven independently
-     - open
+     - passed
    * - 17
      - A table write that ends with ERROR on a compute reset may already be in the SRAM.
      - medium
      - The word is all old or all new; software rewrites the set before loading it.
      - bench run ``core_reset`` (reset between commit and acknowledge)
-     - open
+     - passed
    * - 18
      - With the transition count added for every cell, the busiest on cell is the one turned off when the code falls.
      - medium
      - The count is added for an off cell and subtracted for an on cell, with an offset of 31.
      - model test ``test_busier_cell_stays_on_when_code_falls``
-     - open
+     - passed
 
 Review of the specification changes
 -----------------------------------
@@ -166,43 +167,43 @@ before the RTL was written, with a small model of the selection loop.
      - high
      - A cell whose drive changed between samples n-3 and n-2 gets the neutral transition and timing terms.
      - model test ``test_no_toggle_lock``; every bench run that compares drives with the model
-     - open
+     - passed
    * - 20
      - The count c - floor(c / 8) never decays below 8, so a cell that switched once keeps a penalty for ever.
      - low
      - The decay is ceil(c / 8), and a transition adds 8, so the count still reaches its limit of 31.
      - model test ``test_count_decay``
-     - open
+     - passed
    * - 21
      - Table, busy and arm port registers on the root-gated branch and cleared by ``chan_en`` lose a load or an arm sent to a disabled channel.
      - high
      - Those port registers sit on the free branch and are never cleared by ``chan_en``.
      - bench run ``load_swap``
-     - open
+     - passed
    * - 22
      - A compute reset held for 1 us: the request clears once echoed, the fabric half rejoins, and a write issued during the reset is performed afterwards.
      - medium
      - The request stays set while its own reset is high.
      - bench run ``core_reset`` (long reset with an access during it)
-     - open
+     - passed
    * - 23
      - An echo synchronizer cleared by the half reset it drives never returns the echo, so both halves stay in reset.
      - low
      - Request and echo registers are cleared by no reset.
      - bench runs ``core_reset`` and ``ahb_reset``; four-state reset simulation
-     - open
+     - passed on RTL
    * - 24
      - Wait states for the whole fabric reset would break the AHB-Lite rule that ``HREADYOUT`` is high in reset.
      - medium
      - ``ahb_hreadyout`` is high whenever no captured transfer waits; only a transfer captured after the pin rises gets wait states and ERROR.
      - bench run ``ahb_reset``; four-state reset simulation
-     - open
+     - passed on RTL
    * - 25
      - A fabric reset after the compute side performed a write returns ERROR for a write that took effect.
      - medium
      - An access ended by either reset has no effect or its complete effect, and software repeats it.
      - bench runs ``core_reset`` and ``ahb_reset`` (read back after the ERROR)
-     - open
+     - passed
    * - 26
      - All-low drives are the lowest code, not the zero-sample code, so a disabled channel would sit at negative full scale.
      - medium
@@ -214,10 +215,10 @@ before the RTL was written, with a small model of the selection loop.
      - low
      - Every leaf gate's enable includes the reset.
      - four-state reset simulation
-     - open
+     - passed on RTL
    * - 28
      - ``SWAP_ARM`` written before ``LOAD`` has no stated outcome.
      - low
      - The ordering table gives it: software loads, waits for load busy to clear, then arms.
      - bench run ``load_swap``
-     - open
+     - specified, not tested

@@ -181,6 +181,10 @@ def partial(random, cost_width):
     # one term alone at full resolution
     case.weights[1] = model.pack_weight(max(0, 7 - cost_width), 15, 15)
     case.weights[2] = model.pack_weight(15, max(0, 6 - cost_width), 15)
+    case.weights[3] = case.weights[2]
+
+    # fine timing shift, so the low bits of the table values order the cells that stay on
+    case.weights[0] = weight(cost_width, 0, 0, -3)
     case.arms = [0x13]
     case.marks(0, [700])
     case.marks(1, [0])
