@@ -387,6 +387,87 @@ half first, and the upper half commits the word. Each half has a valid bit,
 cleared on commit and on either reset. A narrow write, or an upper half with
 no matching lower half, ends with ERROR and writes nothing.
 
+Floorplan and clocking
+----------------------
+
+The tile is wide east to west, and its data flows that way: input register
+and requantizer at the west, the 31 cell slices with the comparator array and
+rank counts in the middle, output register at the east. Every input enters on
+the west edge with ``clk_core`` at its middle, and every output leaves on the
+east edge. The tile routes on M1 to M6. Its grid has M1 and M2 rails and M5
+and M6 straps, and the M6 straps, at a pitch of 5.4 um (20 rows), are its
+supply pins. The VSS straps sit half a pitch from the VDD straps, so that the
+top's M8 straps over them can be wide.
+
+The tile's outline follows from its synthesized area at 52% starting
+utilization, with the height held to whole strap pitches and the width taking
+up the rounding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+     - Derivation
+   * - tile height
+     - 54.0 um
+     - 10 strap pitches, nearest to 2:1 for about 3,180 um2 of cells at 52%
+   * - tile width
+     - 116.3 um
+     - core area over the height, on the site grid
+   * - channel
+     - 10.8 um
+     - 2 strap pitches, within the 12 um limit
+   * - tile pitch
+     - 64.8 um
+     - 12 strap pitches, so every tile's M6 straps lie under the top's M8 straps
+   * - west strip
+     - 26.0 um
+     - 16.72 um SRAM plus its macro grid and the feeders
+   * - east strip
+     - 10.0 um
+     - drivers
+   * - north band
+     - 43.2 um
+     - AHB slave, bridge, register file, loader control, reset synchronizers
+   * - die
+     - 154.5 x 558.4 um
+     - the column of eight tiles with strips, band and margins
+
+The top is a single column of the eight tiles, tile 0 northmost. SRAM p sits
+in the west strip, mirrored so that its M4 pins face east, centred on the
+channel between tiles 2p and 2p+1, next to the two tiles it serves. Samples
+enter on the west edge and drives leave on the east edge at each tile's row,
+and the AHB, test, reset and ``clk_ahb`` pins are on the north edge. The top
+routes on M1 to M7, over the tiles on M7 only, and its grid is M8 and M9, with
+M1 and M2 rails and M5 to M7 straps in its own area and an M5 macro grid over
+each SRAM. The 3% static drop per rail is shared as 1% in the tile and 2% in
+the top, because the drops add. The supplies are fed from bumps at a 50 um
+pitch per rail, and each SRAM counts 3 mW.
+
+``clk_core`` enters on the east edge at mid-column. The top's tree is a
+trunk through the channel between tiles 3 and 4 to a spine in each strip,
+tapped at every tile row; the spines feed the tile clock pins, the feeders,
+drivers and SRAMs. The SRAM clock pins are connected after the tree is built,
+so that they sit on the register tree. The register that drives each tile's
+``clk_en`` is placed at that tile's clock tap. Inside the tile the root gate
+feeds the gated branch and the free branch runs beside it, and both are
+balanced to the port registers.
+
+Timing budget
+~~~~~~~~~~~~~
+
+A ``clk_core`` cycle is 1017.25 ps. Setup uncertainty takes 30 ps, and a scan
+flop's clock-to-output and setup take about 130 ps at SS with the 5% late
+derate, which leaves about 860 ps of logic and wire per cycle. Each of the
+selection loop's two cycles is designed to that figure: the costs and the
+comparators in the first, the rank count, selection and state update in the
+second. The tile's port budgets give 400 ps from the mean clock arrival to
+each side of the tile boundary, because every tile port meets a top register
+at the tile's clock tap. The top's own port budgets are the specification's:
+410 ps of input delay on the samples, 510 ps of output delay on the drives,
+and 1.8 ns each way on the AHB and scan ports.
+
 Latency
 -------
 
