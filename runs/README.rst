@@ -64,3 +64,12 @@ was not measured. Each run has a record beside this file.
      - -
      - -
      - 1,599
+   * - ``top_place_1``
+     - top
+     - detailed placement
+     - +226.1
+     - 0
+     - -10.1
+     - -
+     - -
+     - 1,352

@@ -56,6 +56,10 @@ cycle is limited by the rank count itself. The outline is 113.562 x 54.000 um
 at 52.0% starting utilization, and the tile's VSS straps now sit half a strap
 pitch from its VDD straps, for the top's M8 straps.
 
+The slack above is the flow's own report, with both corners loaded. A
+session with the SS corner alone, as the views are written, reads +20.1 ps on
+the same placement (run ``top_place_1``).
+
 Not checked
 -----------
 
