@@ -5,7 +5,8 @@ One row for each run that decided something. Slack is at SS (0.63 V,
 100 C) with 5% on-chip variation and 30 ps setup uncertainty, in ps; hold is
 at FF. Until the clock tree is built the clock is ideal. Area is the placed
 standard-cell area. A dash means that the stage was not reached or the figure
-was not measured. Each run has a record beside this file.
+was not measured. Each run has a record beside this file, and so does the
+first mutant draw (``mutants_1``).
 
 .. list-table::
    :header-rows: 1
