@@ -3,8 +3,9 @@ Tile placement 2: replicated weight and code registers
 
 With the weight register and the code register after the middle register
 replicated once for each group of eight cells (run ``tile_place_1`` gives the
-cause), the tile meets timing at SS through placement, with an ideal clock,
-scan flops and clock gates in:
+cause), and with ``scan_en`` freed after the scan swap so that its 2,364 loads
+get a buffer tree, the tile meets timing at SS through placement, with an
+ideal clock, scan flops and clock gates in:
 
 .. code-block:: text
 
@@ -52,8 +53,9 @@ scan flops and clock gates in:
 
 The worst path now starts at a copy of the timing shift and ends at the middle
 register, with the shift fan-out at 238 ps against 263 before. The second
-cycle is limited by the rank count itself. The outline is 113.562 x 54.000 um
-at 52.0% starting utilization, and the tile's VSS straps now sit half a strap
+cycle is limited by the rank count itself. On the same RTL the tile read
++6.6 ps before the ``scan_en`` tree and +15.8 ps after it, so both changes
+count. The outline is 116.316 x 54.000 um at 52.0% starting utilization, and the tile's VSS straps now sit half a strap
 pitch from its VDD straps, for the top's M8 straps.
 
 The slack above is the flow's own report, with both corners loaded. A
