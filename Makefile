@@ -16,7 +16,9 @@ stamps = $(build)/stamps
 
 rtl = $(wildcard rtl/*.sv rtl/common/*.sv rtl/$(patsubst dem_%,%,$(BLOCK))/*.sv)
 sdc = $(wildcard constraints/$(BLOCK)_*.sdc)
-block_flow = $(wildcard flow/$(BLOCK)/*)
+late_flow = flow/lib/backend.mk flow/lib/clock_tree.tcl flow/lib/cts_repair.tcl \
+  $(wildcard flow/$(BLOCK)/backend.mk flow/$(BLOCK)/clock_*.tcl flow/$(BLOCK)/route_*.tcl flow/$(BLOCK)/final_*.tcl)
+block_flow = $(filter-out $(late_flow),$(wildcard flow/$(BLOCK)/*))
 
 # The platform overwrites DONT_USE_CELLS, so the lists go on the command line.
 # Synthesis maps to plain flops without DFFHQx4, which has no scan twin, and
@@ -38,13 +40,17 @@ define stamp
 if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "$(BLOCK) $(@F): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan global-place place repair abstract check-flow check-floorplan signoff-early clean-block FORCE
+.PHONY: synth floorplan global-place place repair cts grt route final abstract check-flow check-floorplan signoff-early clean-block FORCE
 
 synth: $(results)/1_synth.odb
 floorplan: $(results)/2_floorplan.odb
 global-place: $(results)/3_3_place_gp.odb
 place: $(results)/3_place.odb
 repair: $(results)/3_6_place_repair_timing.odb
+cts: $(results)/4_cts.odb
+grt: $(results)/5_1_grt.odb
+route: $(results)/5_route.odb
+final: $(results)/6_final.odb
 
 # stages
 # Each stage reads the database and the constraints that the one before wrote.
@@ -63,7 +69,7 @@ $(stamps)/floorplan: $(results)/1_synth.odb $(results)/1_synth.sdc $(block_flow)
 $(results)/2_floorplan.odb: $(stamps)/floorplan
 	$(orfs) DONT_USE_CELLS="$(dont_use)" do-floorplan
 
-$(stamps)/global-place: $(results)/2_floorplan.odb $(results)/2_floorplan.sdc flow/lib/connect.tcl FORCE
+$(stamps)/global-place: $(results)/2_floorplan.odb $(results)/2_floorplan.sdc flow/lib/stitch.tcl FORCE
 	$(call stamp,$(dont_use))
 
 $(results)/3_3_place_gp.odb: $(stamps)/global-place
@@ -75,15 +81,52 @@ $(stamps)/place: $(results)/3_3_place_gp.odb $(results)/2_floorplan.sdc flow/lib
 $(results)/3_place.odb: $(stamps)/place
 	$(orfs) DONT_USE_CELLS="$(dont_use)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(stamps)/repair: $(results)/3_place.odb $(results)/3_place.sdc flow/lib/connect.tcl FORCE
+$(stamps)/repair: $(results)/3_5_place_dp.odb $(results)/3_place.sdc flow/lib/connect.tcl FORCE
 	$(call stamp,$(dont_use))
 
 $(results)/3_6_place_repair_timing.odb: $(stamps)/repair
 	$(orfs) DONT_USE_CELLS="$(dont_use)" do-3_6_place_repair_timing
 
+$(results)/3_5_place_dp.odb: $(results)/3_place.odb ;
+
+# The flow's tree step reads 3_place.odb, a copy of the detailed placement.
+# The repaired placement takes its place, so that the tree starts from met
+# timing.
+$(stamps)/cts: $(results)/3_6_place_repair_timing.odb $(results)/3_place.sdc $(sdc) $(late_flow) FORCE
+	$(call stamp,$(dont_use))
+
+$(results)/4_cts.odb: $(stamps)/cts
+	cp $(results)/3_6_place_repair_timing.odb $(results)/3_place.odb
+	$(orfs) DONT_USE_CELLS="$(dont_use)" do-4_1_cts do-4_cts
+
+$(stamps)/grt: $(results)/4_cts.odb $(results)/4_cts.sdc $(late_flow) FORCE
+	$(call stamp,$(dont_use))
+
+$(results)/5_1_grt.odb: $(stamps)/grt
+	$(orfs) DONT_USE_CELLS="$(dont_use)" do-5_1_grt
+
+$(stamps)/route: $(results)/5_1_grt.odb $(results)/5_1_grt.sdc $(late_flow) FORCE
+	$(call stamp,$(dont_use))
+
+$(results)/5_route.odb: $(stamps)/route
+	$(orfs) DONT_USE_CELLS="$(dont_use)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(stamps)/final: $(results)/5_route.odb $(results)/5_route.sdc $(late_flow) FORCE
+	$(call stamp,$(dont_use))
+
+$(results)/6_final.odb: $(stamps)/final
+	$(orfs) DONT_USE_CELLS="$(dont_use)" do-finish
+	$(orfs) DONT_USE_CELLS="$(dont_use)" do-gds
+
+$(results)/4_cts.sdc: $(results)/4_cts.odb ;
+$(results)/5_1_grt.sdc: $(results)/5_1_grt.odb ;
+$(results)/5_route.sdc: $(results)/5_route.odb ;
+$(results)/6_final.gds $(results)/6_final.v $(results)/6_final.spef: $(results)/6_final.odb ;
+
 # views
-# They come from the repaired placement until the block is routed.
-abstract_source ?= 3_6_place_repair_timing
+# They come from the routed block. Early top runs may take them from an
+# earlier stage (abstract_source=3_6_place_repair_timing).
+abstract_source ?= 6_final
 abstract_odb = $(results)/$(abstract_source).odb
 abstract: $(results)/$(BLOCK).lef $(addprefix $(results)/$(BLOCK)_,slow.lib typ.lib fast.lib)
 

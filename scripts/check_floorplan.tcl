@@ -148,6 +148,77 @@ foreach inst [$block getInsts] {
 check [expr { [llength $plain] == 0 && $flops > 0 }] "$flops scan flops, [llength $plain] plain flops or latches [lrange $plain 0 4]"
 check [expr { [llength $loose_enables] == 0 }] "$gates clock gates and the scan flops take scan_en, [llength $loose_enables] do not [lrange $loose_enables 0 4]"
 
+# chains
+# Each chain is followed from its input port through SI and QN, across any
+# buffers, to its output port.
+proc scan_loads { net } {
+  set loads {}
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "OUTPUT" } {
+      lappend ports [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI" } {
+      lappend loads $inst
+    } elseif { [regexp {^(BUF|HB)} $master] } {
+      lassign [scan_loads [[$inst findITerm Y] getNet]] more more_ports
+      lappend loads {*}$more
+      lappend ports {*}$more_ports
+    }
+  }
+  return [list $loads $ports]
+}
+
+set max_chain [expr { [info exists ::env(MAX_CHAIN)] ? $::env(MAX_CHAIN) : 600 }]
+set chained [dict create]
+set chain_faults {}
+set chains 0
+foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] { list [$b getName] $b }]] {
+  lassign $bterm name bterm
+  if { ![regexp {^scan_in\[([0-9]+)\]$} $name -> index] || [$bterm getNet] eq "NULL" } {
+    continue
+  }
+  incr chains
+  set net [$bterm getNet]
+  set length 0
+  set last ""
+  while { 1 } {
+    lassign [scan_loads $net] loads ports
+    if { [llength $loads] == 0 && $ports eq [list "scan_out\[$index\]"] } {
+      break
+    }
+    if { [llength $loads] != 1 } {
+      lappend chain_faults "chain $index breaks after $length flops ([llength $loads] SI loads, ports $ports)"
+      break
+    }
+    set flop [lindex $loads 0]
+    if { [dict exists $chained [$flop getName]] } {
+      lappend chain_faults "chain $index meets [$flop getName] twice"
+      break
+    }
+    dict set chained [$flop getName] $index
+    incr length
+    set last [$flop getName]
+    set net [[$flop findITerm QN] getNet]
+  }
+  if { $length > $max_chain } {
+    lappend chain_faults "chain $index has $length flops"
+  }
+  if { [regexp {\.first_stage} $last] } {
+    lappend chain_faults "chain $index ends on $last"
+  }
+  puts "note  chain $index: $length flops"
+}
+check [expr { $chains > 0 && [llength $chain_faults] == 0 }] "$chains chains of at most $max_chain flops, none ending on a synchronizer's first stage [lrange $chain_faults 0 3]"
+check [expr { [dict size $chained] == $flops }] "[dict size $chained] of $flops scan flops on a chain"
+
 if { $failures } {
   utl::error FLW 930 "$failures floorplan checks failed on [file tail $::env(CHECK_ODB)]"
 }

@@ -6,6 +6,7 @@ include $(PROJECT)/flow/lib/setup.mk
 # sources and constraints
 export VERILOG_FILES = $(PROJECT)/rtl/dem_pkg.sv $(PROJECT)/rtl/common/dem_clock_gate.sv $(sort $(wildcard $(PROJECT)/rtl/tile/*.sv))
 export SDC_FILE = $(PROJECT)/constraints/dem_tile_func.sdc
+export BLOCK_SDC := $(SDC_FILE)
 
 # floorplan
 export TILE_UTILIZATION = 52
@@ -18,3 +19,8 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.65
+# Four chains in horizontal bands, walked along stripes of ten rows.
+export SCAN_CHAINS = clk_core:0-3
+export SCAN_STRIPE = y 2.7
+
+include $(PROJECT)/flow/lib/backend.mk

@@ -9,6 +9,7 @@ export TOP_FLOW = $(PROJECT)/flow/dem_top
 # dem_tile from its Liberty view.
 export VERILOG_FILES = $(PROJECT)/rtl/dem_pkg.sv $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) $(sort $(wildcard $(PROJECT)/rtl/top/*.sv))
 export SDC_FILE = $(PROJECT)/constraints/dem_top_func.sdc
+export BLOCK_SDC := $(SDC_FILE)
 
 # macros
 TILE_VIEWS ?= $(PROJECT)/build/dem_tile/results/asap7/dem_tile/base
@@ -38,6 +39,13 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/anchors.tcl
 export PLACE_DENSITY = 0.45
+# Compute chains walk vertical stripes up and down the strips, and the
+# fabric domain has a chain of its own.
+export SCAN_CHAINS = clk_core:32-36 clk_ahb:37
+export SCAN_STRIPE = x 5.4
 
 # routing
 export MAX_ROUTING_LAYER = M7
+
+include $(PROJECT)/flow/lib/backend.mk
+include $(TOP_FLOW)/backend.mk

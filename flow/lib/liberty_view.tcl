@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_ODB)
+set built [regexp {^[456]_} [file tail $::env(VIEW_ODB)]]
+set ::clock_tree_built $built
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -11,7 +13,7 @@ if { [file exists $spef] } {
 } else {
   estimate_parasitics -placement
 }
-if { [regexp {^[456]_} [file tail $::env(VIEW_ODB)]] } {
+if { $built } {
   set_propagated_clock [all_clocks]
 }
 

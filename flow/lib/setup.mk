@@ -25,7 +25,9 @@ export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/lib/scan.tcl
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/lib/connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/lib/stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT)/flow/lib/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/lib/connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT)/flow/lib/connect.tcl
+
+export PROJECT_FLOW = $(PROJECT)/flow/lib

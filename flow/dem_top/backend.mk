@@ -1,0 +1,12 @@
+# clock tree
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/clock_post.tcl
+
+# final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layer_rc.tcl
+
+# layout
+# The tiles' own layout is merged in; the SRAMs have only an abstract.
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram_256x64

@@ -1,0 +1,55 @@
+proc upstream_nets { net } {
+  set nets [list [$net getName]]
+  while { 1 } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "NULL" } {
+      return $nets
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]] } {
+      return $nets
+    }
+    set net [[$inst findITerm A] getNet]
+    lappend nets [$net getName]
+  }
+}
+
+# table srams
+# Each SRAM clock pin joins the leaf net of the nearest register that hangs
+# below the same net, so that it is clocked with the registers it talks to.
+set block [ord::get_db_block]
+foreach entry $::sram_clocks {
+  lassign $entry name source
+  set ram [$block findInst $name]
+  set pin [$ram findITerm clk]
+  lassign [$pin getAvgXY] found px py
+  set best NULL
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    if { [lsearch -exact [upstream_nets $leaf] $source] < 0 } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr { abs($x - $px) + abs($y - $py) }]
+    if { $best eq "NULL" || $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if { $best eq "NULL" } {
+    utl::error FLW 941 "no register below $source near $name"
+  }
+  $pin connect $best
+  utl::info FLW 942 "$name clock on [$best getName], [expr { $best_distance / 1000.0 }] um away"
+}
+
+source $::env(PROJECT_FLOW)/cts_repair.tcl

@@ -1,0 +1,8 @@
+# clock tree
+# Timing is repaired after the tree in the hook, against the constraints read
+# again, since SDC_FILE is no longer set at that stage.
+export PRE_CTS_TCL = $(PROJECT)/flow/lib/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/lib/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5

@@ -1,0 +1,18 @@
+# Port budgets count from the mean clock arrival, so they move with the tree.
+# The constraints are read again once the tree is built, then timing is
+# repaired against them.
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
