@@ -10,6 +10,7 @@ SHELL := /usr/bin/env bash
 work ?= $(CURDIR)/build
 build = $(work)/$(BLOCK)
 results = $(build)/results/asap7/$(BLOCK)/base
+final_results = $(build)/results/asap7/$(BLOCK)/eco
 logs = $(build)/logs/asap7/$(BLOCK)/base
 objects = $(build)/objects/asap7/$(BLOCK)/base
 stamps = $(build)/stamps
@@ -40,7 +41,7 @@ define stamp
 if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "$(BLOCK) $(@F): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan global-place place repair cts grt route final abstract check-flow check-floorplan signoff-early clean-block FORCE
+.PHONY: synth floorplan global-place place repair cts grt route final eco abstract check-flow check-floorplan signoff-early clean-block FORCE
 
 synth: $(results)/1_synth.odb
 floorplan: $(results)/2_floorplan.odb
@@ -51,6 +52,7 @@ cts: $(results)/4_cts.odb
 grt: $(results)/5_1_grt.odb
 route: $(results)/5_route.odb
 final: $(results)/6_final.odb
+eco: $(final_results)/6_final.odb
 
 # stages
 # Each stage reads the database and the constraints that the one before wrote.
@@ -69,7 +71,7 @@ $(stamps)/floorplan: $(results)/1_synth.odb $(results)/1_synth.sdc $(block_flow)
 $(results)/2_floorplan.odb: $(stamps)/floorplan
 	$(orfs) DONT_USE_CELLS="$(dont_use)" do-floorplan
 
-$(stamps)/global-place: $(results)/2_floorplan.odb $(results)/2_floorplan.sdc flow/lib/stitch.tcl FORCE
+$(stamps)/global-place: $(results)/2_floorplan.odb $(results)/2_floorplan.sdc flow/lib/stitch.tcl flow/lib/backend.mk FORCE
 	$(call stamp,$(dont_use))
 
 $(results)/3_3_place_gp.odb: $(stamps)/global-place
@@ -118,28 +120,52 @@ $(results)/6_final.odb: $(stamps)/final
 	$(orfs) DONT_USE_CELLS="$(dont_use)" do-finish
 	$(orfs) DONT_USE_CELLS="$(dont_use)" do-gds
 
+# eco
+# The last violations are repaired on the routed database by a script, and
+# its result is finished again as the flow variant eco, which holds the
+# block's final layout and views.
+# Threshold swaps stop 5 ps past zero setup slack, and hold buffers 10 ps
+# past zero hold slack, which leaves room for flat timing at the top.
+eco_setup_margin = 5
+eco_hold_margin = 10
+
+$(stamps)/eco: $(results)/6_final.odb $(results)/6_final.spef flow/lib/eco.tcl $(sdc) $(late_flow) FORCE
+	$(call stamp,$(dont_use) $(eco_setup_margin) $(eco_hold_margin))
+
+$(final_results)/6_final.odb: $(stamps)/eco
+	mkdir -p $(final_results)
+	$(orfs) DONT_USE_CELLS="$(dont_use)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_ODB=$(results)/6_final.odb ECO_SPEF=$(results)/6_final.spef ECO_OUT=$(final_results)/6_1_fill.odb \
+	  ECO_SETUP_MARGIN=$(eco_setup_margin) ECO_HOLD_MARGIN=$(eco_hold_margin)
+	cp $(final_results)/6_1_fill.sdc $(final_results)/6_final.sdc
+	$(orfs) FLOW_VARIANT=eco DONT_USE_CELLS="$(dont_use)" do-6_report
+	$(orfs) FLOW_VARIANT=eco DONT_USE_CELLS="$(dont_use)" do-gds
+
 $(results)/4_cts.sdc: $(results)/4_cts.odb ;
 $(results)/5_1_grt.sdc: $(results)/5_1_grt.odb ;
 $(results)/5_route.sdc: $(results)/5_route.odb ;
 $(results)/6_final.gds $(results)/6_final.v $(results)/6_final.spef: $(results)/6_final.odb ;
+$(final_results)/6_final.gds $(final_results)/6_final.v $(final_results)/6_final.spef: $(final_results)/6_final.odb ;
 
 # views
-# They come from the routed block. Early top runs may take them from an
-# earlier stage (abstract_source=3_6_place_repair_timing).
+# They come from the block's final layout. Early top runs may take them from
+# an earlier stage (abstract_source=3_6_place_repair_timing), and are then
+# written beside the final ones all the same.
 abstract_source ?= 6_final
-abstract_odb = $(results)/$(abstract_source).odb
-abstract: $(results)/$(BLOCK).lef $(addprefix $(results)/$(BLOCK)_,slow.lib typ.lib fast.lib)
+abstract_odb = $(if $(filter 6_final,$(abstract_source)),$(final_results),$(results))/$(abstract_source).odb
+abstract: $(final_results)/$(BLOCK).lef $(addprefix $(final_results)/$(BLOCK)_,slow.lib typ.lib fast.lib)
 
 $(stamps)/abstract: $(abstract_odb) constraints/$(BLOCK)_func.sdc flow/lib/liberty_view.tcl flow/lib/lef_view.tcl FORCE
 	$(call stamp,$(abstract_source))
 
-$(results)/$(BLOCK).lef: $(stamps)/abstract
+$(final_results)/$(BLOCK).lef: $(stamps)/abstract
+	mkdir -p $(final_results)
 	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/lib/lef_view.tcl RUN_LOG_NAME_STEM=lef_view VIEW_ODB=$(abstract_odb) VIEW_LEF=$@
 
 # Each corner is written in a session of its own, since with several corners
 # loaded every view gets the slow clock-to-output. The driving cells are left
 # out, because write_timing_model counts the clock port's driver into every arc.
-$(results)/$(BLOCK)_%.lib: $(stamps)/abstract
+$(final_results)/$(BLOCK)_%.lib: $(stamps)/abstract
 	mkdir -p $(objects)
 	sed '/^set_driving_cell/d' constraints/$(BLOCK)_func.sdc > $(objects)/view_$*.sdc
 	$(orfs) CORNERS=$* run RUN_SCRIPT=$(CURDIR)/flow/lib/liberty_view.tcl RUN_LOG_NAME_STEM=liberty_view_$* \
@@ -148,14 +174,19 @@ $(results)/$(BLOCK)_%.lib: $(stamps)/abstract
 # tile views at the top
 # The tile's own make keeps its views current, and the top's stamp takes
 # their content, so a new view redoes the top from synthesis.
+# A trial may point tile_views at a folder of its own, which is then taken
+# as it stands.
 ifeq ($(BLOCK),dem_top)
-tile_views = $(work)/dem_tile/results/asap7/dem_tile/base
+tile_build = $(work)/dem_tile/results/asap7/dem_tile/eco
+tile_views ?= $(tile_build)
 tile_view_files = $(tile_views)/dem_tile.lef $(addprefix $(tile_views)/dem_tile_,slow.lib typ.lib fast.lib)
 orfs += TILE_VIEWS=$(tile_views)
 $(stamps)/synth: $(tile_view_files)
 
+ifeq ($(tile_views),$(tile_build))
 $(tile_view_files) &: FORCE
 	$(MAKE) --no-print-directory BLOCK=dem_tile abstract
+endif
 endif
 
 # checks
@@ -188,9 +219,9 @@ clean-block:
 # come from the tile's floorplan, and the top runs beside the tile's
 # placement and checks.
 ci_work = $(CURDIR)/build/ci
-ci_cores ?= 5
+ci_cores ?= 4
 ci_make = $(MAKE) --no-print-directory work=$(ci_work) NUM_CORES=$(ci_cores) abstract_source=2_floorplan
-function_checks = lock,design,bench,mutants
+function_checks = lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-function-tile ci-function-top ci-tile-floorplan ci-tile ci-top xcheck
 
@@ -202,10 +233,10 @@ ci-model:
 	python3 model/gen_cases.py --check
 
 ci-function-tile:
-	signoff run signoff/dem_tile.toml --only $(function_checks) --out $(ci_work)/dem_tile-function -j 3
+	signoff run signoff/dem_tile.toml --only $(function_checks) --out $(ci_work)/dem_tile-function -j 2
 
 ci-function-top:
-	signoff run signoff/dem_top.toml --only $(function_checks) --out $(ci_work)/dem_top-function -j 6
+	signoff run signoff/dem_top.toml --only $(function_checks) --out $(ci_work)/dem_top-function -j 5
 
 ci-tile-floorplan:
 	$(ci_make) BLOCK=dem_tile floorplan
@@ -218,3 +249,22 @@ ci-top: ci-tile-floorplan
 
 xcheck:
 	bash scripts/xcheck/run.sh
+
+# sign-off
+# Rebuilds both levels from this checkout to their final layouts, runs the
+# command on each, then the project's own checks. Every part runs, and the
+# target fails if any part failed.
+signoff_cores ?= 8
+
+.PHONY: signoff own-checks scan-shift flat-timing power-ratio final-checks
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory BLOCK=dem_tile NUM_CORES=$(signoff_cores) eco abstract || status=1; \
+	signoff run signoff/dem_tile.toml -j $(signoff_cores) || status=1; \
+	$(MAKE) --no-print-directory BLOCK=dem_top NUM_CORES=$(signoff_cores) eco || status=1; \
+	signoff run signoff/dem_top.toml -j $(signoff_cores) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: scan-shift flat-timing power-ratio final-checks xcheck

@@ -454,6 +454,18 @@ so that they sit on the register tree. The register that drives each tile's
 feeds the gated branch and the free branch runs beside it, and both are
 balanced to the port registers.
 
+Scan
+~~~~
+
+Every flop is an ASAP7 scan flop, which has only an inverted output, so each
+stage of a chain inverts. The chains are stitched by location after global
+placement. The tile's 2,352 flops are walked along horizontal stripes of ten
+rows, west to east and back, and cut into four chains of 588. The top's
+compute-domain flops are walked along vertical stripes of 5.4 um and cut into
+chains 32 to 36, and its fabric-domain flops form chain 37. A synchronizer's
+first stage is put into its chain directly before its own second stage, so
+that it drives nothing else and never ends a chain.
+
 Timing budget
 ~~~~~~~~~~~~~
 
@@ -522,3 +534,21 @@ Sizes
 About 2,200 flops per tile: 31 cells of states, active and shadow tables (992),
 the loop's middle register, and the pipeline. ``COST_W`` is the one sizing
 parameter.
+
+RTL freeze
+----------
+
+The RTL is frozen with ``COST_W`` at 6. The bench reaches every line and
+branch of both levels, and the first routed layouts called for no change to
+the logic. A later change to the function is made as an ECO on the frozen
+design: the RTL and flow scripts stay as they are, so that make rebuilds the
+frozen database, and the change is a script on that database with any RTL or
+test change as a patch.
+
+``COST_W`` was chosen at the first synthesis, where widths of 5, 6 and 7 gave
+20,909, 22,275 and 23,542 tile cells without buffers and ties, and 6 came
+nearest the planned 22,000. The tile has since grown by the steady-drive
+state and the per-group register copies, and synthesizes to 25,782 cells
+(23,384 without buffers and ties), within the 44,000 ceiling. A width of 5
+might now come nearer 22,000, but it would shorten the cost's range for no
+gain in timing, which the tile meets at 6, so the width stays.

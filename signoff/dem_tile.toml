@@ -3,8 +3,8 @@ design = "designs/dem_tile.json"
 
 [files]
 synth = "build/dem_tile/results/asap7/dem_tile/base/1_2_yosys.v"
-odb = "build/dem_tile/results/asap7/dem_tile/base/6_final.odb"
-gds = "build/dem_tile/results/asap7/dem_tile/base/6_final.gds"
+odb = "build/dem_tile/results/asap7/dem_tile/eco/6_final.odb"
+gds = "build/dem_tile/results/asap7/dem_tile/eco/6_final.gds"
 
 # the bench is the top's, which holds the table SRAMs
 [[macro]]

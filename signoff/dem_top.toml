@@ -3,12 +3,12 @@ design = "design.json"
 patience = 3
 
 [vars]
-tile_views = "build/dem_tile/results/asap7/dem_tile/base"
+tile_views = "build/dem_tile/results/asap7/dem_tile/eco"
 
 [files]
 synth = "build/dem_top/results/asap7/dem_top/base/1_2_yosys.v"
-odb = "build/dem_top/results/asap7/dem_top/base/6_final.odb"
-gds = "build/dem_top/results/asap7/dem_top/base/6_final.gds"
+odb = "build/dem_top/results/asap7/dem_top/eco/6_final.odb"
+gds = "build/dem_top/results/asap7/dem_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -13,7 +13,7 @@ proc spread { ports x low high layer } {
   set y [expr { $low + $step / 2 }]
   foreach port $ports {
     place_pin -pin_name $port -layer $layer -location [list $x [on_track $y $layer]] \
-      -pin_size {0.024 0.240} -force_to_die_boundary
+      -force_to_die_boundary
     set y [expr { $y + $step }]
   }
 }
@@ -44,7 +44,7 @@ set north [lreverse [ports_of INPUT {tbl_data* tbl_word* tbl_write tbl_busy swap
 spread $north 0 [expr { $middle + 0.5 }] $height M4
 
 # west edge, middle: clock
-place_pin -pin_name clk_core -layer M4 -location [list 0 $middle] -pin_size {0.024 0.240} -force_to_die_boundary
+place_pin -pin_name clk_core -layer M4 -location [list 0 $middle] -force_to_die_boundary
 
 # west edge, south half: samples, then test
 set south [lreverse [ports_of INPUT {smp_valid smp_mark smp_data* scan_en scan_in*}]]

@@ -10,3 +10,6 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layer_rc.tcl
 # The tiles' own layout is merged in; the SRAMs have only an abstract.
 export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram_256x64
+
+# the flow's own additions to the constraints, read again after the tree
+export BLOCK_SDC_FLOW = $(TOP_FLOW)/clock_constraints.tcl

@@ -52,4 +52,5 @@ foreach entry $::sram_clocks {
   utl::info FLW 942 "$name clock on [$best getName], [expr { $best_distance / 1000.0 }] um away"
 }
 
+source $::env(TOP_FLOW)/clock_chains.tcl
 source $::env(PROJECT_FLOW)/cts_repair.tcl

@@ -12,7 +12,7 @@ export SDC_FILE = $(PROJECT)/constraints/dem_top_func.sdc
 export BLOCK_SDC := $(SDC_FILE)
 
 # macros
-TILE_VIEWS ?= $(PROJECT)/build/dem_tile/results/asap7/dem_tile/base
+TILE_VIEWS ?= $(PROJECT)/build/dem_tile/results/asap7/dem_tile/eco
 RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/dem_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/dem_tile_slow.lib $(RAM_LIB)

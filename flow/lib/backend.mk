@@ -6,3 +6,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/lib/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
+
+# repair
+# The scan enable tree left eight SE pins 4 ps over the slew limit at FF
+# once routed, so slews and loads are repaired with a margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

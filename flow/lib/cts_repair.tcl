@@ -3,8 +3,12 @@
 # repaired against them.
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
+if { [info exists ::env(BLOCK_SDC_FLOW)] } {
+  source $::env(BLOCK_SDC_FLOW)
+} else {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 repair_timing_helper

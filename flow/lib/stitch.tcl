@@ -44,6 +44,21 @@ proc drop_scan_tie { net } {
   odb::dbNet_destroy $net
 }
 
+# Each scan port gets a buffer of its own, placed next to its pin, so that
+# no port meets a flop directly.
+proc port_buffer { block bterm input output } {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master [string map {\[ _ \] {}} [$bterm getName]]_buffer]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 proc port_net { block name } {
   set bterm [$block findBTerm $name]
   if { $bterm eq "NULL" } {
@@ -83,6 +98,9 @@ set stitched 0
 foreach entry $::env(SCAN_CHAINS) {
   lassign [split $entry :] clock range
   lassign [split $range -] first last
+  if { $last eq "" } {
+    set last $first
+  }
   if { ![dict exists $flops $clock] } {
     utl::error FLW 913 "no flops on clock $clock"
   }
@@ -130,11 +148,13 @@ foreach entry $::env(SCAN_CHAINS) {
     }
 
     set scan_in [port_net $block "scan_in\[$index\]"]
-    set net [$scan_in getNet]
-    if { $net eq "NULL" } {
-      set net [odb::dbNet_create $block "scan_in_$index"]
-      $scan_in connect $net
+    set port [$scan_in getNet]
+    if { $port eq "NULL" } {
+      set port [odb::dbNet_create $block "scan_in_$index"]
+      $scan_in connect $port
     }
+    set net [odb::dbNet_create $block "scan_in_${index}_buffered"]
+    port_buffer $block $scan_in $port $net
     foreach inst $members {
       set si [$inst findITerm SI]
       set old [$si getNet]
@@ -165,7 +185,9 @@ foreach entry $::env(SCAN_CHAINS) {
         odb::dbNet_destroy $old
       }
     }
-    $scan_out connect $net
+    set port [odb::dbNet_create $block "scan_out_$index"]
+    $scan_out connect $port
+    port_buffer $block $scan_out $net $port
     utl::info FLW 915 "scan chain $index on $clock: [llength $members] flops"
     incr stitched [llength $members]
   }
