@@ -124,10 +124,12 @@ $(results)/6_final.odb: $(stamps)/final
 # The last violations are repaired on the routed database by a script, and
 # its result is finished again as the flow variant eco, which holds the
 # block's final layout and views.
-# Threshold swaps stop 5 ps past zero setup slack, and hold buffers 10 ps
-# past zero hold slack, which leaves room for flat timing at the top.
+# Threshold swaps stop 5 ps past zero setup slack. Hold buffers need a
+# detailed route over the whole die, which took longer than the rest of the
+# flow, so hold repair here is off unless a margin is given
+# (eco_hold_margin=10 leaves room for flat timing at the top).
 eco_setup_margin = 5
-eco_hold_margin = 10
+eco_hold_margin =
 
 $(stamps)/eco: $(results)/6_final.odb $(results)/6_final.spef flow/lib/eco.tcl $(sdc) $(late_flow) FORCE
 	$(call stamp,$(dont_use) $(eco_setup_margin) $(eco_hold_margin))
@@ -268,3 +270,16 @@ signoff:
 	exit $$status
 
 own-checks: scan-shift flat-timing power-ratio final-checks xcheck
+
+# each break must end in SCAN FAIL, so that the check is seen to catch one
+scan-shift:
+	scripts/scan_shift/run.sh tile
+	scripts/scan_shift/run.sh top
+	scripts/scan_shift/run.sh --break si tile
+	scripts/scan_shift/run.sh --break gate tile
+
+power-ratio:
+	python3 scripts/power_ratio/power_ratio.py --jobs $(NUM_CORES) --work build/power_ratio
+
+final-checks:
+	openroad -python -no_init -exit -threads 1 scripts/final_checks/final_checks.py

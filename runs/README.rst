@@ -64,13 +64,4 @@ first mutant draw (``mutants_1``).
      - -10.1
      - -
      - -
-     - 1,599
-   * - ``top_place_1``
-     - top
-     - detailed placement
-     - +226.1
-     - 0
-     - -10.1
-     - -
-     - -
      - 1,352

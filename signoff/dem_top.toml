@@ -75,3 +75,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave starts a transfer on NONSEQ and SEQ alike and ignores IDLE and BUSY alike, so only bit 1 of HTRANS is read"

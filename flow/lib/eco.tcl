@@ -48,18 +48,21 @@ utl::info FLW 973 "eco: $swapped cells swapped to a faster flavour"
 
 # hold
 # Fillers are taken out so that the new buffers find room, and every other
-# cell is locked while they are legalized.
-remove_fillers
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+# cell is locked while they are legalized. The detailed route that follows
+# goes over the whole die, so the step runs only where a hold margin is given.
 set added {}
-foreach inst [$block getInsts] {
-  if { ![dict exists $masters [$inst getName]] } {
-    lappend added $inst
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
+if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" } {
+  remove_fillers
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+  foreach inst [$block getInsts] {
+    if { ![dict exists $masters [$inst getName]] } {
+      lappend added $inst
+    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
   }
+  utl::info FLW 974 "eco: [llength $added] hold buffers added"
 }
-utl::info FLW 974 "eco: [llength $added] hold buffers added"
 if { [llength $added] > 0 } {
   detailed_placement
   foreach inst [$block getInsts] {

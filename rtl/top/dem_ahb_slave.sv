@@ -33,6 +33,10 @@ module dem_ahb_slave (
     ERROR_LAST
   } state_t;
 
+  // The state has no reset, so it keeps its binary code: every power-up
+  // value is then a state of the case below or its default arm. Recoded one
+  // hot, an all-zero start matched no arm and held hreadyout low for good.
+  (* fsm_encoding = "none" *)
   state_t state;
   state_t state_next;
   logic   start;

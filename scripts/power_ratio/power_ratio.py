@@ -1,0 +1,454 @@
+#!/usr/bin/env python3
+import argparse
+import gzip
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+RUNS = ("sustained", "partial", "idle")
+CHANNELS = 8
+TILE_RESULTS = "build/dem_tile/results/asap7/dem_tile/eco"
+TOP_RESULTS = "build/dem_top/results/asap7/dem_top/eco"
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+
+class CheckError(Exception):
+    pass
+
+
+def arguments():
+    parser = argparse.ArgumentParser(
+        description="Idle and partial standard-cell power against the sustained run, "
+        "from gate-level simulation of the testbench on the routed netlists")
+    parser.add_argument("--tile-netlist", default=f"{TILE_RESULTS}/6_final.v")
+    parser.add_argument("--tile-spef", default=f"{TILE_RESULTS}/6_final.spef")
+    parser.add_argument("--tile-lib", default=f"{TILE_RESULTS}/dem_tile_typ.lib",
+                        help="the tile's typical timing view, which the top links against")
+    parser.add_argument("--top-netlist", default=f"{TOP_RESULTS}/6_final.v")
+    parser.add_argument("--top-spef", default=f"{TOP_RESULTS}/6_final.spef")
+    parser.add_argument("--no-spef", action="store_true",
+                        help="pin capacitance only, for netlists written from placed databases")
+    parser.add_argument("--work", default="build/power")
+    parser.add_argument("--idle-limit", type=float, default=15.0, help="percent of sustained")
+    parser.add_argument("--partial-limit", type=float, default=58.0, help="percent of sustained")
+    parser.add_argument("--min-annotated", type=float, default=95.0,
+                        help="percent of cell pins that must get activity from simulation")
+    parser.add_argument("--settle", type=int, default=64,
+                        help="samples of each vector case skipped before the window opens")
+    parser.add_argument("--activity", action="append", default=[], metavar="RUN=FILE",
+                        help="use this windowed SAIF for a run instead of simulating it")
+    parser.add_argument("--jobs", type=int, default=3)
+    return parser.parse_args()
+
+
+def sha1(paths, extra=""):
+    digest = hashlib.sha1(extra.encode())
+    for path in paths:
+        digest.update(Path(path).read_bytes())
+    return digest.hexdigest()
+
+
+def run(command, log, cwd=ROOT):
+    with open(log, "w") as output:
+        result = subprocess.run(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        tail = Path(log).read_text(errors="replace").splitlines()[-15:]
+        raise CheckError(f"{command[0]} failed ({log}):\n  " + "\n  ".join(tail))
+
+
+# cell models
+# Models come from the typical Liberty files, one module a cell with its
+# function, flip-flop or clock-gate latch. The kit's Verilog models hold about
+# thirty nets a flop, all of which a trace would carry.
+def liberty_files():
+    folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+    files = []
+    for flavour in FLAVOURS.values():
+        for group in ("AO", "INVBUF", "OA", "SIMPLE"):
+            files += sorted(folder.glob(f"asap7sc7p5t_{group}_{flavour}_TT_nldm_2*.lib.gz"))
+        files += sorted(folder.glob(f"asap7sc7p5t_SEQ_{flavour}_TT_nldm_2*.lib"))
+    if len(files) != 15:
+        raise CheckError(f"expected 15 typical Liberty files in {folder}, found {len(files)}")
+    return files
+
+
+def netlist_cells(path):
+    used = {}
+    pattern = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\S+)[ \t]*\((.)", re.M)
+    for cell, _, first in pattern.findall(Path(path).read_text()):
+        if cell in ("module", "input", "output", "wire", "inout", "assign"):
+            continue
+        used.setdefault(cell, set()).add(first)
+    return used
+
+
+def read_cells(files, wanted):
+    cells = {}
+    for path in files:
+        opener = gzip.open if path.suffix == ".gz" else open
+        with opener(path, "rt") as text:
+            cell = None
+            depth = 0
+            group = None
+            for line in text:
+                line = line.strip()
+                if cell is None:
+                    found = re.match(r"cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                    if found and found.group(1) in wanted:
+                        cell = {"name": found.group(1), "pins": [], "ff": [], "icg": None}
+                        cells[cell["name"]] = cell
+                        depth = 0
+                if cell is None:
+                    continue
+                header = re.match(r"(\w+)\s*\(([^)]*)\)\s*\{", line)
+                if header and depth == 1:
+                    kind, names = header.group(1), header.group(2).replace('"', "")
+                    if kind == "pin":
+                        group = {"kind": "pin", "name": names.strip(), "attributes": {}}
+                        cell["pins"].append(group)
+                    elif kind == "ff":
+                        group = {"kind": "ff", "names": [name.strip() for name in names.split(",")],
+                                 "attributes": {}}
+                        cell["ff"].append(group)
+                    elif kind in ("latch", "statetable", "bus", "bundle"):
+                        group = {"kind": kind, "attributes": {}}
+                        cell.setdefault("other", []).append(kind)
+                    else:
+                        group = None
+                attribute = re.match(r"(\w+)\s*:\s*\"?([^\";]*)\"?\s*;", line)
+                if attribute:
+                    if depth == 1 and attribute.group(1) == "clock_gating_integrated_cell":
+                        cell["icg"] = attribute.group(2)
+                    elif depth == 2 and group is not None:
+                        group["attributes"][attribute.group(1)] = attribute.group(2).strip()
+                depth += line.count("{") - line.count("}")
+                if depth == 1 and line.endswith("}"):
+                    group = None
+                if depth <= 0 and "}" in line:
+                    cell = None
+    return cells
+
+
+def expression(function):
+    if re.search(r"[^A-Za-z0-9_ ()!*+^&|]", function) or re.search(r"\w\s+\w", function):
+        raise CheckError(f"Liberty function not understood: {function}")
+    return function.replace("!", "~").replace("*", "&").replace("+", "|")
+
+
+def cell_module(cell):
+    pins = [pin for pin in cell["pins"] if pin["attributes"].get("direction") in ("input", "output")]
+    ports = ", ".join(f"{pin['attributes']['direction']} {pin['name']}" for pin in pins)
+    lines = [f"module {cell['name']} ({ports});"]
+    if cell.get("other") and not (cell["icg"] and cell["other"] == ["statetable"]):
+        raise CheckError(f"{cell['name']}: {', '.join(cell['other'])} groups have no model here")
+
+    # flip-flops
+    for ff in cell["ff"]:
+        clock = ff["attributes"]["clocked_on"]
+        edge = "negedge" if clock.startswith("!") else "posedge"
+        if set(ff["attributes"]) & {"clear", "preset"}:
+            raise CheckError(f"{cell['name']}: flip-flop with clear or preset has no model here")
+        state, inverse = ff["names"]
+        lines.append(f"  reg {state};")
+        if any(re.search(rf"\b{inverse}\b", pin["attributes"].get("function", "")) for pin in pins):
+            lines.append(f"  wire {inverse} = ~{state};")
+        lines.append(f"  always @({edge} {clock.lstrip('!')}) {state} <= "
+                     f"{expression(ff['attributes']['next_state'])};")
+
+    # clock gate
+    # The latch is open while the clock is low, so the enable settles behind
+    # the rising edge and the gated clock never glitches.
+    if cell["icg"]:
+        if cell["icg"] != "latch_posedge_precontrol":
+            raise CheckError(f"{cell['name']}: clock gate {cell['icg']} has no model here")
+        role = {}
+        for pin in pins:
+            for key in ("clock_gate_clock_pin", "clock_gate_enable_pin", "clock_gate_test_pin",
+                        "clock_gate_out_pin"):
+                if pin["attributes"].get(key) == "true":
+                    role[key] = pin["name"]
+        clock = role["clock_gate_clock_pin"]
+        lines.append("  reg state;")
+        lines.append(f"  always_latch if (!{clock}) state = {role['clock_gate_enable_pin']} | "
+                     f"{role['clock_gate_test_pin']};")
+        lines.append(f"  assign {role['clock_gate_out_pin']} = {clock} & state;")
+
+    # outputs
+    for pin in pins:
+        if pin["attributes"]["direction"] != "output" or pin["attributes"].get("clock_gate_out_pin"):
+            continue
+        function = pin["attributes"].get("function")
+        if function is None:
+            raise CheckError(f"{cell['name']}/{pin['name']} has no function")
+        value = {"0": "1'b0", "1": "1'b1"}.get(function) or expression(function)
+        lines.append(f"  assign {pin['name']} = {value};")
+    lines.append("endmodule")
+    return "\n".join(lines)
+
+
+def write_cell_models(netlists, path):
+    used = {}
+    for netlist in netlists:
+        for cell, firsts in netlist_cells(netlist).items():
+            used.setdefault(cell, set()).update(firsts)
+    used.pop("dem_tile", None)
+    used.pop("fakeram_256x64", None)
+    cells = read_cells(liberty_files(), set(used))
+    modules = []
+    for name in sorted(used):
+        if name in cells:
+            modules.append(cell_module(cells[name]))
+        elif used[name] == {")"}:
+            # physical cells (taps, fillers) have no pins and no Liberty entry
+            modules.append(f"module {name} ();\nendmodule")
+        else:
+            raise CheckError(f"cell {name} is in the netlist but in no typical Liberty file")
+    Path(path).write_text("\n\n".join(modules) + "\n")
+    return sorted(used)
+
+
+# activity
+# Both files come from one trace, so their lines pair up. The window keeps
+# the design's subtree, with the opening toggles of the snapshot taken off.
+SAIF_NET = re.compile(r"^(\s*)\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ 0\) \(TX 0\) \(TB 0\) \(TC (\d+)\)\)$")
+
+
+def window_saif(start, window, output, scope):
+    stack = []
+    kept = None
+    duration = None
+    nets = 0
+    with open(start) as first, open(window) as second, open(output, "w") as result:
+        result.write('(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DIVIDER / )\n')
+        for line_start, line in zip(first, second):
+            text = line.strip()
+            if text.startswith("(TIMESCALE "):
+                result.write(line)
+            elif text.startswith("(DURATION "):
+                duration = int(text[10:-1])
+                result.write(f"(DURATION {duration})\n")
+            elif text.startswith("(INSTANCE "):
+                stack.append(text[10:])
+                if kept is None and [name for name in stack if name] == scope:
+                    kept = len(stack)
+                if kept:
+                    result.write(line)
+            elif text == "(NET":
+                stack.append(None)
+                if kept:
+                    result.write(line)
+            elif text == ")":
+                if not stack:
+                    continue
+                if kept:
+                    result.write(line)
+                if len(stack) == kept:
+                    kept = None
+                stack.pop()
+            elif kept:
+                net = SAIF_NET.match(line.rstrip("\n"))
+                before = SAIF_NET.match(line_start.rstrip("\n"))
+                if net is None or before is None or before.group(2) != net.group(2):
+                    raise CheckError(f"{start} and {window} differ: {line.strip()}")
+                toggles = int(net.group(5)) - int(before.group(5))
+                high = int(net.group(4))
+                result.write(f"{net.group(1)}({net.group(2)} (T0 {duration - high}) (T1 {high}) "
+                             f"(TZ 0) (TX 0) (TB 0) (TC {toggles}))\n")
+                nets += 1
+        result.write(")\n")
+        if first.readline() or second.readline():
+            raise CheckError(f"{start} and {window} differ in length")
+    if duration is None or nets == 0:
+        raise CheckError(f"{window} holds no activity under {'/'.join(scope)}")
+    return duration, nets
+
+
+# simulation
+def build_bench(args, work, netlists):
+    design = json.loads((ROOT / "design.json").read_text())
+    bench = design["bench"]
+    cells = work / "cells.v"
+    write_cell_models(netlists, cells)
+    sources = [cells, ROOT / "scripts/xcheck/fakeram_256x64.v", *netlists,
+               *[ROOT / name for name in bench["files"]], HERE / "power_bench.sv"]
+    main = HERE / "power_main.cpp"
+    options = ["--cc", "--exe", "--build", "-j", str(args.jobs), "--timing",
+               "--timescale", "1ns/1ps", "--trace-saif", "--trace-underscore",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN",
+               "--top-module", "power_bench", "-o", "power_bench",
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+               *[f"-I{ROOT / folder}" for folder in bench["inc"]]]
+    binary = work / "obj/power_bench"
+    stamp = work / "obj/inputs.sha1"
+    digest = sha1([*sources, main], " ".join(options))
+    if binary.exists() and stamp.exists() and stamp.read_text() == digest:
+        print("bench binary reused, inputs unchanged")
+        return binary
+    shutil.rmtree(work / "obj", ignore_errors=True)
+    began = time.time()
+    run(["verilator", *options, "--Mdir", str(work / "obj"), *map(str, sources), str(main)],
+        work / "build.log")
+    stamp.write_text(digest)
+    print(f"bench built on the netlists in {time.time() - began:.0f} s")
+    return binary
+
+
+def simulate(binary, work, name, settle, period):
+    log = work / f"{name}.sim.log"
+    run([str(binary), f"+test={name}", f"+power_settle={settle}", f"+saif={work / name}",
+         f"+period_ns={period}"], log)
+    text = log.read_text()
+    if "BENCH PASS" not in text or "BENCH FAIL" in text or "POWER ERROR" in text:
+        raise CheckError(f"run {name} on the netlists does not pass ({log})")
+    found = re.search(r"POWER saif from (\d+) to (\d+)", text)
+    if not found:
+        raise CheckError(f"run {name} wrote no activity window ({log})")
+    window_saif(work / f"{name}.start.saif", work / f"{name}.window.saif", work / f"{name}.saif",
+                ["power_bench", "power_bench", "tb", "dut"])
+    return int(found.group(1)) / 1000.0, int(found.group(2)) / 1000.0
+
+
+# power
+def power_session(args, work, name, design, saif):
+    top = design == "dem_top"
+    folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+    libraries = [*liberty_files()]
+    if top:
+        libraries += [folder / "fakeram_256x64.lib", Path(args.tile_lib)]
+    environment = dict(os.environ)
+    environment.update({
+        "POWER_LIBS": " ".join(map(str, libraries)),
+        "POWER_NETLIST": args.top_netlist if top else args.tile_netlist,
+        "POWER_DESIGN": design,
+        "POWER_SDC": str(ROOT / "constraints" / f"{design}_func.sdc"),
+        "POWER_SPEF": "" if args.no_spef else (args.top_spef if top else args.tile_spef),
+        "POWER_SAIF": str(saif),
+        "POWER_SCOPE": "dut",
+        "POWER_COPIES": " ".join(f"g_channel[{c}].u_tile" for c in range(CHANNELS)),
+    })
+    log = work / f"{name}.{design}.sta.log"
+    with open(log, "w") as output:
+        result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                                 str(HERE / "power.tcl")],
+                                cwd=ROOT, env=environment, stdout=output, stderr=subprocess.STDOUT)
+    text = log.read_text()
+    results = {}
+    for line in text.splitlines():
+        fields = line.split()
+        if fields[:1] == ["RESULT"]:
+            values = dict(zip(fields[2::2], fields[3::2]))
+            results[fields[1]] = {key: float(value) for key, value in values.items()}
+    expected = 1 if top else CHANNELS
+    if result.returncode != 0 or re.search(r"^Error", text, re.M) or len(results) != expected:
+        raise CheckError(f"sta on {design} for run {name} failed ({log})")
+    return results
+
+
+def main():
+    args = arguments()
+    os.chdir(ROOT)
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    began = time.time()
+    try:
+        given = {}
+        for item in args.activity:
+            name, _, path = item.partition("=")
+            if name not in RUNS or not Path(path).is_file():
+                raise CheckError(f"--activity {item}: no such run or file")
+            given[name] = Path(path).resolve()
+        needed = [args.tile_netlist, args.top_netlist, args.tile_lib]
+        if not args.no_spef:
+            needed += [args.tile_spef, args.top_spef]
+        missing = [path for path in needed if not Path(path).is_file()]
+        if missing:
+            raise CheckError("missing input: " + ", ".join(missing))
+
+        # activity of each run
+        activity = dict(given)
+        windows = {}
+        simulated = [name for name in RUNS if name not in given]
+        if simulated:
+            design = json.loads((ROOT / "design.json").read_text())
+            period = design["clocks"][0]["period_ns"]
+            binary = build_bench(args, work, [Path(args.tile_netlist).resolve(),
+                                              Path(args.top_netlist).resolve()])
+            with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+                jobs = {name: pool.submit(simulate, binary, work, name, args.settle, period)
+                        for name in simulated}
+                for name, job in jobs.items():
+                    windows[name] = job.result()
+                    activity[name] = work / f"{name}.saif"
+
+        # power of each part
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            jobs = {(name, design): pool.submit(power_session, args, work, name, design, activity[name])
+                    for name in RUNS for design in ("dem_top", "dem_tile")}
+            parts = {key: job.result() for key, job in jobs.items()}
+    except CheckError as error:
+        print(f"error: {error}")
+        print("POWER FAIL")
+        return 1
+    except Exception as error:
+        print(f"error: the check stopped: {error!r}")
+        print("POWER FAIL")
+        return 1
+
+    # figures
+    power = {}
+    lowest = 100.0
+    print("Standard-cell power at the typical corner (TT, 0.7 V, 25 C). The four SRAMs")
+    print("(fakeram_256x64) are left out; the top's figure is its own cells and nets, and")
+    print("each of the eight tile copies is counted with its own activity.")
+    if args.no_spef:
+        print("Estimate: no SPEF was read, so nets carry pin capacitance only.")
+    print()
+    print(f"{'run':<10} {'window ns':>19} {'top mW':>8} {'tiles mW':>9} {'total mW':>9} "
+          f"{'leakage mW':>11} {'annotated':>10}")
+    for name in RUNS:
+        top = parts[(name, "dem_top")]["top"]
+        tiles = parts[(name, "dem_tile")]
+        top_mw = 1e3 * (top["total"] - top["sram"])
+        tiles_mw = 1e3 * sum(copy["total"] for copy in tiles.values())
+        leakage_mw = 1e3 * (top["leakage"] - top["sram_leakage"]
+                            + sum(copy["leakage"] for copy in tiles.values()))
+        power[name] = top_mw + tiles_mw
+        shares = [100.0 * part["annotated"] / part["pins"] for part in [top, *tiles.values()]]
+        lowest = min(lowest, *shares)
+        start, end = windows.get(name, (0.0, 0.0))
+        window = f"{start:.1f}-{end:.1f}" if name in windows else "given"
+        print(f"{name:<10} {window:>19} {top_mw:8.3f} {tiles_mw:9.3f} {power[name]:9.3f} "
+              f"{leakage_mw:11.3f} {min(shares):9.2f}%")
+        print(f"{'':<10} tile copies mW: " + " ".join(f"{1e3 * tiles[key]['total']:.3f}" for key in sorted(tiles)))
+    print()
+
+    failures = []
+    if lowest < args.min_annotated:
+        failures.append(f"only {lowest:.1f}% of pins got activity, at least {args.min_annotated:g}% needed")
+    if power["sustained"] <= 0.0:
+        failures.append("the sustained run has no power")
+        power["sustained"] = float("nan")
+    for name, limit in (("idle", args.idle_limit), ("partial", args.partial_limit)):
+        ratio = 100.0 * power[name] / power["sustained"]
+        verdict = "pass" if ratio <= limit else "FAIL"
+        print(f"{name + ' / sustained':<22} {ratio:6.2f}%   limit {limit:g}%   {verdict}")
+        if ratio > limit:
+            failures.append(f"{name} is {ratio:.2f}% of sustained, above {limit:g}%")
+    print(f"run time {time.time() - began:.0f} s")
+    for failure in failures:
+        print(f"error: {failure}")
+    print("POWER FAIL" if failures else "POWER PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
