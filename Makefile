@@ -124,11 +124,11 @@ $(results)/6_final.odb: $(stamps)/final
 # The last violations are repaired on the routed database by a script, and
 # its result is finished again as the flow variant eco, which holds the
 # block's final layout and views.
-# Threshold swaps stop 5 ps past zero setup slack. Hold buffers need a
-# detailed route over the whole die, which took longer than the rest of the
-# flow, so hold repair here is off unless a margin is given
-# (eco_hold_margin=10 leaves room for flat timing at the top).
-eco_setup_margin = 5
+# Threshold swaps and hold buffers both need a detailed route over the whole
+# die, which took longer than the rest of the flow, so each runs only where
+# a margin is given (eco_setup_margin=5 stops swaps 5 ps past zero slack,
+# eco_hold_margin=10 leaves room for flat timing at the top).
+eco_setup_margin =
 eco_hold_margin =
 
 $(stamps)/eco: $(results)/6_final.odb $(results)/6_final.spef flow/lib/eco.tcl $(sdc) $(late_flow) FORCE
@@ -277,6 +277,13 @@ scan-shift:
 	scripts/scan_shift/run.sh top
 	scripts/scan_shift/run.sh --break si tile
 	scripts/scan_shift/run.sh --break gate tile
+
+final_tile = build/dem_tile/results/asap7/dem_tile/eco
+final_top = build/dem_top/results/asap7/dem_top/eco
+
+flat-timing:
+	scripts/flat_timing/run.sh --tile-netlist $(final_tile)/6_final.v --tile-spef $(final_tile)/6_final.spef \
+	  --top-netlist $(final_top)/6_final.v --top-spef $(final_top)/6_final.spef --out build/flat_timing
 
 power-ratio:
 	python3 scripts/power_ratio/power_ratio.py --jobs $(NUM_CORES) --work build/power_ratio

@@ -5,8 +5,11 @@ One row for each run that decided something. Slack is at SS (0.63 V,
 100 C) with 5% on-chip variation and 30 ps setup uncertainty, in ps; hold is
 at FF. Until the clock tree is built the clock is ideal. Area is the placed
 standard-cell area. A dash means that the stage was not reached or the figure
-was not measured. Each run has a record beside this file, and so does the
-first mutant draw (``mutants_1``).
+was not measured. Each run has a record beside this file, and so do the
+first mutant draw (``mutants_1``) and the project's own checks
+(``own_checks_1``). From ``tile_route_1`` on, WNS, TNS and hold are the
+sign-off run's, DRC counts the router's violations and the deck's judged
+markers, and area is the placed standard-cell area without fill and taps.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +68,30 @@ first mutant draw (``mutants_1``).
      - -
      - -
      - 1,352
+   * - ``tile_route_1``
+     - tile
+     - GDS, sign-off run
+     - -16.4
+     - -19.2
+     - +11.2
+     - 0
+     - 0
+     - 3,590
+   * - ``tile_route_2``
+     - tile
+     - GDS, sign-off run
+     - -5.1
+     - -12.9
+     - +9.3
+     - 0
+     - 0
+     - 3,602
+   * - ``top_route_1``
+     - top
+     - GDS, sign-off run
+     - +39.9
+     - 0
+     - -24.1
+     - 0
+     - 0
+     - 1,820

@@ -108,3 +108,27 @@ register and the bridge's reset request and pending flags, which have no
 reset by design, stay unknown in a four-state simulation, although every
 two-state start recovers (``gatesim`` passes from three random starts and from
 all ones). This X-pessimism stands as a known weakness of the netlist run.
+
+Flat timing (``make flat-timing``)
+----------------------------------
+
+``scripts/flat_timing/run.sh`` reads the top netlist and the tile netlist in
+``sta``, links the top, reads the top's SPEF and the tile's SPEF once for each
+copy (``read_spef -path``), and times every mode at SS and FF, one corner a
+session, with the worst paths across the tile boundary in each direction. It
+ran on the tile's second routed layout before its ECO and on the routed top,
+for 877 s at SS and 807 s at FF:
+
+.. code-block:: text
+
+   func slow: setup -5.1 ps (32 failing), hold 18.3 ps, top to tile 262.2/138.1, tile to top 499.2/59.2, inside tile -5.1/31.7, unannotated 0
+   func fast: setup 357.4 ps, hold -8.9 ps (37 failing), top to tile 607.9/12.9, tile to top 741.1/47.1, inside tile 409.9/10.8
+   shift slow: setup 7536.8 ps, hold 45.1 ps, tile to top none/none
+   FLAT FAIL
+
+The setup miss is the tile's own (``tile_route_2``), the hold miss is the top's
+at the SRAM write data (``top_route_1``), and paths across the boundary have
+at least 12.9 ps of hold and 262 ps of setup. In shift there is no path from a
+tile register to a top register, since the tiles' chains end on the top's
+ports, and the script fails on a missing path class. With a tighter period
+given to it, the script failed as well.

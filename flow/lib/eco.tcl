@@ -1,7 +1,6 @@
-# The routed block is repaired in place. Setup is repaired by threshold
-# swaps alone, which keep each cell's footprint and pins, so no wire moves.
-# Hold is repaired by buffers, which are legalized among the placed cells
-# and routed incrementally with the nets they touch.
+# The routed block is repaired in place: setup by threshold swaps, which keep
+# each cell's footprint, and hold by buffers, which are legalized among the
+# locked cells. The nets of every changed cell are then routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
@@ -25,26 +24,31 @@ foreach inst [$block getInsts] {
 }
 
 # setup
+# Swapping a cell to another flavour moved its pin shapes on some cells, which
+# left 32 of its nets open on M1 in the tile, so the swaps run only where a
+# setup margin is given, and their nets are then routed again with the hold
+# buffers' nets.
+set swapped {}
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
-  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down \
-  -skip_last_gasp -repair_tns 100 -verbose
-
-set swapped 0
-foreach inst [$block getInsts] {
-  set before [dict get $masters [$inst getName]]
-  set after [[$inst getMaster] getName]
-  if { $before eq $after } {
-    continue
+if { [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne "" } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down \
+    -skip_last_gasp -repair_tns 100 -verbose
+  foreach inst [$block getInsts] {
+    set before [dict get $masters [$inst getName]]
+    set after [[$inst getMaster] getName]
+    if { $before eq $after } {
+      continue
+    }
+    regsub {_ASAP7_75t_[A-Z]+$} $before {} before_base
+    regsub {_ASAP7_75t_[A-Z]+$} $after {} after_base
+    if { $before_base ne $after_base } {
+      utl::error FLW 971 "the eco turned [$inst getName] from $before into $after"
+    }
+    lappend swapped $inst
   }
-  regsub {_ASAP7_75t_[A-Z]+$} $before {} before_base
-  regsub {_ASAP7_75t_[A-Z]+$} $after {} after_base
-  if { $before_base ne $after_base } {
-    utl::error FLW 971 "the eco turned [$inst getName] from $before into $after"
-  }
-  incr swapped
 }
-utl::info FLW 973 "eco: $swapped cells swapped to a faster flavour"
+utl::info FLW 973 "eco: [llength $swapped] cells swapped to a faster flavour"
 
 # hold
 # Fillers are taken out so that the new buffers find room, and every other
@@ -65,13 +69,15 @@ if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" } {
 }
 if { [llength $added] > 0 } {
   detailed_placement
+}
+if { [llength $added] + [llength $swapped] > 0 } {
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]] } {
       $inst setPlacementStatus PLACED
     }
   }
   set touched [dict create]
-  foreach inst $added {
+  foreach inst [concat $added $swapped] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
@@ -86,8 +92,11 @@ if { [llength $added] > 0 } {
   }
   utl::info FLW 975 "eco: [dict size $touched] nets routed again"
 }
-global_route -end_incremental
-if { [llength $added] > 0 } {
+# Ending the incremental global route drops the detailed wires of every net
+# it holds dirty, the swapped cells' nets too, so it is ended only where new
+# buffers are routed anyway.
+if { [llength $added] + [llength $swapped] > 0 } {
+  global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
 filler_placement $::env(FILL_CELLS)

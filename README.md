@@ -9,32 +9,36 @@ tile `dem_tile` is hardened once and placed eight times in a single column;
 the top `dem_top` holds the tiles, four 256 x 64 table SRAMs, an AHB-Lite
 register port on a 250 MHz fabric clock and the input and output pipelines.
 
-![placed tile](runs/dem_tile_placed.png)
+![routed tile](runs/dem_tile_routed.png)
 
-The placed top, with the eight tiles and the four SRAMs in the west strip, is in
-`runs/dem_top_placed.png`.
+The routed top, with the eight tiles in a column and the four SRAMs in the
+west strip, is in `runs/dem_top_routed.png`.
 
-The design is **not signed off**. Both levels have been taken through
-placement; clock trees, routing, GDS and the full sign-off runs are the next
-work.
+The design is **not signed off**. Both levels are routed to GDS and have had a
+full `signoff run`; the misses are listed in `signoff/pending` with their
+figures and causes. The RTL is frozen.
 
 ## Targets and results
 
+Figures name the run whose record in `runs/` gives them. Commit: the one that
+holds this file.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 samples a cycle, 7.86 GS/s | 8 samples a cycle | bench `sustained`, `signoff --only bench` on the top |
-| Sample-to-drive latency | at most 12 cycles | 8 cycles | bench, every channel, before and after a swap |
-| Latency spread across channels | 0 | 0 | bench |
-| Tile placed setup at SS, ideal clock | WNS no worse than -51 ps | +15.8 ps, TNS 0 | `tile_place_2` |
-| Top placed setup at SS, ideal clock, tile as its placed view | 0 | +226 ps worst slack, TNS 0 (estimate) | `top_place_1` |
-| Tile size | about 22,000 cells, at most 44,000 | 25,782 cells, 23,384 without buffers and ties | `tile_place_2` |
-| Top's own logic | about 9,000 cells, at most 18,000 | 6,191 synthesized, 10,174 placed standard cells | `top_place_standin`, `top_place_1` |
-| SLVT share | at most 25% of cells | 0% of the placed tile | `tile_place_2` |
-| Tile starting utilization | 52% | 52.0% | `tile_place_2` |
-| Clock skew, hold at FF, routing, IR drop, DRC, LVS | sign-off | not run yet | |
-| Idle and partial power | 15% and 58% of sustained | not measured yet | |
-
-Figures with a run name come from the record of that run in `runs/`.
+| Throughput | 8 samples a cycle, 7.86 GS/s | 8 samples a cycle | `signoff run`, bench `sustained`, both levels |
+| Sample-to-drive latency | at most 12 cycles, equal on all channels | 8 cycles, spread 0 | bench, every channel, before and after a swap |
+| Tile setup at SS, routed, 5% OCV | slack at least 0 | -5.1 ps on 4 of 4,716 endpoints, TNS -12.9 ps (miss) | `tile_route_2` |
+| Tile hold at FF | slack at least 0 | +9.3 ps | `tile_route_2` |
+| Top setup at SS, routed, tile by its views | slack at least 0 | +39.9 ps, TNS 0 | `top_route_1` |
+| Top hold | slack at least 0 | -24.1 ps in shift, -8.9 ps in func (miss) | `top_route_1` |
+| Port registers against the mean clock arrival (tile) | 5% of the period or 30 ps | 18.2 ps; clock skew 29.3 ps, latency 330 ps at SS | `tile_route_2` |
+| Static IR drop | 1% in the tile, 2% in the top | 0.43% in the tile, not measured (the workload hung on the netlist) in the top | `tile_route_2`, `top_route_1` |
+| DRC, routing | no violation | tile: 0 router violations, 0 judged DRC markers, LVS trace clean; top: 0 and 0 | `tile_route_2`, `top_route_1` |
+| Tile size | about 22,000 cells, at most 44,000 | 25,782 synthesized (23,384 without buffers and ties) | `tile_route_2` |
+| Top's own logic | about 9,000 cells, at most 18,000 | 6,984 synthesized, 12,852 placed standard cells; 193,604 cells over both levels | `top_route_1` |
+| SLVT share | at most 25% of cells | 0.48% (1,106 of 231,812 cells) | `own_checks_1` |
+| Idle and partial power | 15% and 58% of sustained | idle 8.42%, partial 50.69% of 99.98 mW (standard cells, TT; SRAMs left out) | `own_checks_1` |
+| Coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_2`, `top_route_1` |
 
 ## Building and testing
 
@@ -43,21 +47,31 @@ The test command is
     make ci
 
 which `.ci/run` calls. It runs the reference model's unit tests and checks
-the generated test cases, runs `signoff run --only lock,design,bench,mutants`
-on both levels, takes the tile through global placement and fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply, holds the placed tile to its floorplan and scan targets
-(`scripts/check_floorplan.tcl`), runs `signoff run --early` on both levels and
-the four-state reset simulation (`make xcheck`).
+the generated test cases, runs `signoff run --only
+lock,design,bench,mutants,coverage` on both levels, takes the tile through
+global placement with its chains stitched and fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply, holds the placed tile to its floorplan and scan targets
+(`scripts/check_floorplan.tcl`, every chain traced port to port), runs
+`signoff run --early` on both levels and the four-state reset simulation
+(`make xcheck`).
 
-The flow is driven by make, one block at a time: `make BLOCK=dem_tile place`,
-`make BLOCK=dem_tile abstract`, `make BLOCK=dem_top place` and so on. A stage
-is redone only when the content of its inputs changes.
+`make signoff` rebuilds both levels from a clean checkout to their final
+layouts (the ECO stage included), runs `signoff run` on each and then the
+project's own checks (`make own-checks`). It takes several hours.
+
+The flow is driven by make, one block at a time, by stage: `synth`,
+`floorplan`, `global-place`, `place`, `repair`, `cts`, `grt`, `route`,
+`final` and `eco`, then `abstract` for the views (for example
+`make BLOCK=dem_tile eco abstract`). A stage is redone only when the content
+of its inputs changes. The final layout and the hand-off views (GDS, LEF,
+Liberty for SS, TT and FF, netlist, SPEF, SDC) are in
+`build/BLOCK/results/asap7/BLOCK/eco`.
 
 Tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform in
-`$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus Verilog, and Python 3 with
-NumPy and pytest.
+`$FLOW_HOME`, Yosys, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog,
+and Python 3 with NumPy and pytest.
 
 ## Repository
 
@@ -69,18 +83,29 @@ NumPy and pytest.
 | `tests/cases/` | test vectors written by the model's generators |
 | `constraints/` | SDC of each level for the `func` and `shift` modes |
 | `flow/` | the Tcl library (`flow/lib`) and each level's configuration and stage scripts |
-| `signoff/` | sign-off configuration of each level, with the specification's locked limits |
+| `signoff/` | sign-off configuration of each level, the specification's locked limits, and the open misses |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
 
-- Clock trees, routing, GDS and hand-off views of both levels, and the full
-  sign-off runs.
-- Scan chains are not stitched yet: flops are scan flops with their scan
-  inputs tied low, and every clock gate's test enable is on `scan_en`.
-- Power ratios, SLVT share at the routed stage, flat timing across the tile
-  boundary and the scan shift simulation are not run yet.
-- Coverage has not been measured.
-- The top's placed timing rests on the tile's placed views, not routed ones.
+Each miss of the sign-off runs stands in `signoff/pending` with its figure and
+cause. The main ones:
+
+- The tile misses setup at SS by 5.1 ps on four comparator endpoints. The ECO's
+  threshold swaps fix it (+5.1 ps) but leave the swapped cells' M1 wires open,
+  so they wait for an ECO with an incremental route that finishes in time.
+- The top was routed from the first routed tile's views and from the RTL before
+  the AHB slave's state kept its binary code, and its scan port buffers had
+  bracketed names that the SPEF reader does not match. It must be rebuilt from
+  this commit. Its sign-off run also shows hold misses of 24 ps (shift) and
+  9 ps (SRAM write data), port-register skew of 61 ps against 51 ps, clock slew
+  of 100 ps at 4 flops, six slew misses, and 792 untapped n-wells in the GDS.
+- The top's clock tree is the tree builder's with the SRAM pins hung on the
+  register tree, not the designed trunk and spines of the specification.
+- Flat timing across the tile boundary (`make flat-timing`) fails: setup -5.1 ps inside the tile and hold -8.9 ps at the SRAM write data at FF, the same misses that the levels' own runs show, and its shift-mode check finds no path from a tile register to a top register (`own_checks_1`).
+- A four-state netlist simulation leaves the unreset AHB state and the bridge's
+  reset handshake flags unknown (X-pessimism), although every two-state start
+  recovers.
+
