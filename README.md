@@ -20,8 +20,10 @@ figures and causes. The RTL is frozen.
 
 ## Targets and results
 
-Figures name the run whose record in `runs/` gives them. Commit: the one that
-holds this file.
+Figures name the run whose record in `runs/` gives them. The tile's runs were
+built from the flow of commit 6f1bd0a; the top's run from an earlier state of
+that flow with the first routed tile's views (`top_route_1` says what
+differs).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
