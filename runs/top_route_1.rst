@@ -73,3 +73,60 @@ given, and this layout is the flow's route with no ECO change.
      - 0
    * - wire length (global route)
      - 201,487 um
+
+Sign-off run
+------------
+
+``signoff run signoff/dem_top.toml`` on this layout, with the first routed
+tile's views, gave SIGNOFF FAIL with 20 checks passed (lock, size, design,
+placement, corners, grid, crossings, equiv, routing, bench, macros,
+constrained, exceptions, sdc, rtl, coverage, gatesim, mutants, drc, goals)
+and these failed:
+
+.. code-block:: text
+
+   FAIL  structure    fail unread_input: ahb_htrans[0]
+   FAIL  parasitics   fail SS: 24 of 13572 loaded nets have no or partial parasitics: _00189_, _00575_, _01762_, scan_in_34_buffered, scan_in[32] and 19 more
+   FAIL  electrical   fail slew/func/SS: 6 pins over; worst _06047_/Y 0.3419 ns (at most 0.32)
+   FAIL  slack        fail hold/func/FF: -0.008943 ns, g_pair[0].u_node.down_data[53]$_SDFF_PP0_/QN to g_pair[0].u_ram.u_ram/wd_in[53]; 37 of 5305 endpoints miss
+                      fail hold/shift/SS: -0.024066 ns, scan_in[32] to g_pair[0].u_node.u_loader.set[1]$_DFFE_PP_/SI
+   FAIL  clocks       fail port_skew/func/SS/clk_core: 0.060708 ns (at most 0.050863); 18 of 432 port registers over
+                      fail slew/func/TT: 100.38 ps (at most 60), g_channel[7].u_pipe.down_first[3]$_DFF_P_/CLK; 4 of 2068 pins over
+   FAIL  lvs          fail wells: 792 n-wells reach no tap (fill every row): 85.212,353.7 um ...
+   ERROR power        the workload test=sustained fails on the final netlist: an AHB transfer hangs
+   ERROR ir           (the same)
+   FAIL  levels       dem_tile: build/signoff/dem_tile/report.json says FAIL, but changed since: rtl/top/dem_ahb_slave.sv
+   ERROR record       runs/signoff.csv has no row for dem_top
+
+The unread ``ahb_htrans[0]`` is now listed under ``[[allow]]`` with its
+reason. The 24 nets without parasitics are those of the scan port buffers,
+whose bracketed names the SPEF reader did not match; the buffers have been
+renamed since. The power workload hung because synthesis had recoded the AHB
+slave's unreset state one hot, and an all-zero start in the activity run
+matched no arm of its case, so ``ahb_hreadyout`` stayed low. The gate-level
+bench passed from three random starts and from all ones, which is why
+``gatesim`` did not see it. The state now keeps its binary code, where every
+start is a state of the case or its default arm. The other misses stand in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, hold (ps)
+     - +39.9, -24.1
+   * - placed standard cells, cell area
+     - 12,852, 1,820 um2 (synthesized 6,984)
+   * - cells over both levels
+     - 193,604
+   * - utilization (cells, taps and macros)
+     - 65.1%
+   * - clock latency, skew, port-register skew (ps)
+     - 718, 177, 105
+   * - wire length
+     - 181,029 um
+   * - router violations, DRC markers judged
+     - 0, 0 (77,860 in 15 rules that stock blocks break too; 180 of 896 windows)
+   * - coverage, mutants caught
+     - 100% and 100%, 29 of 30 and 15 of 20
