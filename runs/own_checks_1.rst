@@ -116,19 +116,23 @@ Flat timing (``make flat-timing``)
 ``sta``, links the top, reads the top's SPEF and the tile's SPEF once for each
 copy (``read_spef -path``), and times every mode at SS and FF, one corner a
 session, with the worst paths across the tile boundary in each direction. It
-ran on the tile's second routed layout before its ECO and on the routed top,
-for 877 s at SS and 807 s at FF:
+ran on the final routed tile and the routed top, for 1124 s at SS and
+1048 s at FF:
 
 .. code-block:: text
 
-   func slow: setup -5.1 ps (32 failing), hold 18.3 ps, top to tile 262.2/138.1, tile to top 499.2/59.2, inside tile -5.1/31.7, unannotated 0
-   func fast: setup 357.4 ps, hold -8.9 ps (37 failing), top to tile 607.9/12.9, tile to top 741.1/47.1, inside tile 409.9/10.8
-   shift slow: setup 7536.8 ps, hold 45.1 ps, tile to top none/none
+   func SS:  setup -5.1 ps (32 failing), hold 18.3 ps, top to tile 262.2/138.1, tile to top 499.2/59.2, inside tile -5.1/31.7
+   shift SS: setup 7044.9 ps, hold 31.1 ps, top to tile 7044.9/85.0, tile to top 7337.3/59.2
+   func FF:  setup 358.0 ps, hold -8.9 ps (37 failing), top to tile 607.9/12.9, tile to top 741.1/47.1
+   shift FF: setup 7318.7 ps, hold -8.9 ps (37 failing)
    FLAT FAIL
 
-The setup miss is the tile's own (``tile_route_2``), the hold miss is the top's
-at the SRAM write data (``top_route_1``), and paths across the boundary have
-at least 12.9 ps of hold and 262 ps of setup. In shift there is no path from a
-tile register to a top register, since the tiles' chains end on the top's
-ports, and the script fails on a missing path class. With a tighter period
-given to it, the script failed as well.
+The setup miss is the tile's own (``tile_route_2``, eight copies), and the
+hold miss is the top's at the SRAM write data (``top_route_1``). The ASAP7
+clock gate's falling-edge arc carries the condition
+``(ENA) + (!ENA * SE)``, which turns off its clock arc in OpenSTA when
+``scan_en`` is held at 1 and leaves every register behind a gate unclocked in
+shift, so the script reads a run-time copy of the library without that
+condition, as sign-off does in its own copy. A tighter period, a halved tile
+SPEF, a missing SPEF, a missing tile netlist and a top netlist without
+``dem_top`` each gave FLAT FAIL.

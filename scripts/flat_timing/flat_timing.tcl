@@ -121,7 +121,7 @@ foreach line [split $annotation "\n"] {
     set net [get_nets -of_objects $pin]
   }
   set loads {}
-  if { $net ne "" } {
+  if { $net ni {"" NULL} } {
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   }
   if { [llength $loads] > 0 } {

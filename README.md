@@ -106,7 +106,7 @@ cause. The main ones:
   of 100 ps at 4 flops, six slew misses, and 792 untapped n-wells in the GDS.
 - The top's clock tree is the tree builder's with the SRAM pins hung on the
   register tree, not the designed trunk and spines of the specification.
-- Flat timing across the tile boundary (`make flat-timing`) fails: setup -5.1 ps inside the tile and hold -8.9 ps at the SRAM write data at FF, the same misses that the levels' own runs show, and its shift-mode check finds no path from a tile register to a top register (`own_checks_1`).
+- Flat timing across the tile boundary (`make flat-timing`) fails: setup -5.1 ps inside the tile and hold -8.9 ps at the SRAM write data at FF, the same misses that the levels' own runs show (`own_checks_1`).
 - A four-state netlist simulation leaves the unreset AHB state and the bridge's
   reset handshake flags unknown (X-pessimism), although every two-state start
   recovers.
