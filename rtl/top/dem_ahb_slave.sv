@@ -37,9 +37,12 @@ module dem_ahb_slave (
   // value is then a state of the case below or its default arm. Recoded one
   // hot, an all-zero start matched no arm and held hreadyout low for good.
   (* fsm_encoding = "none" *)
-  state_t state;
-  state_t state_next;
-  logic   start;
+  state_t     state;
+  state_t     state_next;
+  logic       start;
+  logic       quiet;
+  logic [1:0] quiet_history;
+  logic       settled;
 
   // address phase, never reset
   assign start = ahb_hready & ahb_hsel & ahb_htrans[1];
@@ -54,6 +57,18 @@ module dem_ahb_slave (
 
   // data phase
   assign request = (state == CAPTURED) & ~bridge_reset & bridge_ready;
+
+  // Three quiet cycles of rst_ahb take every state to IDLE, so forcing IDLE
+  // after them changes nothing, but it gives four-state simulation a known
+  // state. A transfer taken during the reset tail clears the history and keeps
+  // its ERROR response.
+  assign quiet = reset & ~start;
+
+  always_ff @(posedge clk_ahb) begin
+    quiet_history <= {quiet_history[0], quiet};
+  end
+
+  assign settled = quiet & quiet_history[1] & quiet_history[0];
 
   always_comb begin
     state_next = state;
@@ -90,11 +105,14 @@ module dem_ahb_slave (
     endcase
   end
 
-  // The state has no reset of its own. The bridge reset covers rst_ahb and
-  // ends a captured transfer with ERROR, and with masters idle during the
-  // reset the state then rests in IDLE with hreadyout high.
+  // The bridge reset covers rst_ahb and ends a captured transfer with ERROR,
+  // so the state is not reset on rst_ahb itself.
   always_ff @(posedge clk_ahb) begin
-    state <= state_next;
+    if (settled) begin
+      state <= IDLE;
+    end else begin
+      state <= state_next;
+    end
   end
 
   always_ff @(posedge clk_ahb) begin

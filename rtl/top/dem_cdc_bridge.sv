@@ -29,12 +29,16 @@ module dem_cdc_bridge (
   logic fabric_request;
   logic fabric_reset_request;
   logic fabric_reset_pending;
+  logic [5:0] fabric_reset_history;
+  logic fabric_reset_held;
   logic acknowledge_at_fabric;
   logic core_reset_request_at_fabric;
   logic fabric_reset_echo;
   logic core_acknowledge;
   logic core_reset_request;
   logic core_reset_pending;
+  logic [19:0] core_reset_history;
+  logic core_reset_held;
   logic request_at_core;
   logic fabric_reset_request_at_core;
   logic core_reset_echo;
@@ -83,16 +87,25 @@ module dem_cdc_bridge (
     .sync_out (core_reset_echo)
   );
 
-  // A reset request stays set while its own reset is high and clears on the
-  // echo. The requests, the pending flags and the synchronizers have no
-  // reset, so the round trip always completes.
-  // a request rises only after the previous echo has fallen, so the echo
-  // that clears it is its own, and a reset that comes sooner waits in the
-  // pending flag, which holds this half in reset meanwhile
-  // the wait is tested ahead of the set so that four-state simulation
-  // leaves power-up with the request set
+  // reset requests
+  // A request rises only after the echo of the previous one has fallen, so
+  // the echo that clears it is its own. A reset that comes sooner waits in
+  // the pending flag. Requests, pending flags and their synchronizers are
+  // never reset, so the round trip always completes.
+  // A reset held longer than the worst round trip (three cycles of the other
+  // clock and four of its own) has always left the request set and nothing
+  // pending, so that value is forced then. This changes no behaviour and
+  // gives four-state simulation a known loop.
   always_ff @(posedge clk_ahb) begin
-    if (fabric_reset_request) begin
+    fabric_reset_history <= {fabric_reset_history[4:0], rst_ahb};
+  end
+
+  assign fabric_reset_held = rst_ahb & (&fabric_reset_history);
+
+  always_ff @(posedge clk_ahb) begin
+    if (fabric_reset_held) begin
+      fabric_reset_request <= 1'b1;
+    end else if (fabric_reset_request) begin
       fabric_reset_request <= rst_ahb | ~fabric_reset_echo;
     end else if (fabric_reset_echo) begin
       fabric_reset_request <= 1'b0;
@@ -102,11 +115,23 @@ module dem_cdc_bridge (
   end
 
   always_ff @(posedge clk_ahb) begin
-    fabric_reset_pending <= (rst_ahb | fabric_reset_pending) & ~fabric_reset_request & fabric_reset_echo;
+    if (fabric_reset_held) begin
+      fabric_reset_pending <= 1'b0;
+    end else begin
+      fabric_reset_pending <= (rst_ahb | fabric_reset_pending) & ~fabric_reset_request & fabric_reset_echo;
+    end
   end
 
   always_ff @(posedge clk_core) begin
-    if (core_reset_request) begin
+    core_reset_history <= {core_reset_history[18:0], rst_core};
+  end
+
+  assign core_reset_held = rst_core & (&core_reset_history);
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset_held) begin
+      core_reset_request <= 1'b1;
+    end else if (core_reset_request) begin
       core_reset_request <= rst_core | ~core_reset_echo;
     end else if (core_reset_echo) begin
       core_reset_request <= 1'b0;
@@ -116,7 +141,11 @@ module dem_cdc_bridge (
   end
 
   always_ff @(posedge clk_core) begin
-    core_reset_pending <= (rst_core | core_reset_pending) & ~core_reset_request & core_reset_echo;
+    if (core_reset_held) begin
+      core_reset_pending <= 1'b0;
+    end else begin
+      core_reset_pending <= (rst_core | core_reset_pending) & ~core_reset_request & core_reset_echo;
+    end
   end
 
   assign fabric_reset = rst_ahb | fabric_reset_request | fabric_reset_pending | core_reset_request_at_fabric;

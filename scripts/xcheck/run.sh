@@ -3,14 +3,43 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 
+usage() {
+  echo "usage: scripts/xcheck/run.sh [--work DIR] [--netlist TOP_NETLIST TILE_NETLIST]" >&2
+  exit 1
+}
+
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 work=build/xcheck
+mode=rtl
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --work)
+      [ $# -ge 2 ] || usage
+      work=$2
+      shift 2
+      ;;
+    --netlist)
+      [ $# -ge 3 ] || usage
+      mode=netlist
+      sources=("$2" "$3")
+      shift 3
+      ;;
+    *)
+      usage
+      ;;
+  esac
+done
+
 mkdir -p "$work"
 
-if [ "${1:-}" = "--netlist" ]; then
-  shift
-  mode=netlist
-  sources=("$@")
+if [ "$mode" = netlist ]; then
+  for file in "${sources[@]}"; do
+    if [ ! -s "$file" ]; then
+      echo "xcheck FAIL: netlist $file not found" >&2
+      exit 1
+    fi
+  done
   kit=("$cells"/asap7sc7p5t_*_RVT_*.v "$cells/empty.v")
   models=("${kit[@]}")
 
@@ -21,14 +50,8 @@ if [ "${1:-}" = "--netlist" ]; then
     models+=("$work/cells_$flavour.v")
   done
 else
-  mode=rtl
   read -r -a sources < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
   models=("$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v")
-fi
-
-if [ ${#sources[@]} -eq 0 ]; then
-  echo "usage: scripts/xcheck/run.sh [--netlist FILE...]" >&2
-  exit 1
 fi
 
 iverilog -g2012 -s xcheck_tb -o "$work/$mode.vvp" \

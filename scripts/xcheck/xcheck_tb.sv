@@ -35,7 +35,7 @@ module xcheck_tb;
   logic [37:0]  scan_in = '0;
   wire  [37:0]  scan_out;
 
-  int         reset_cycles = 8;
+  int         reset_cycles = 10;
   int         errors = 0;
   logic       checking = 1'b0;
   logic       traffic = 1'b0;
