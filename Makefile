@@ -19,6 +19,9 @@ rtl = $(wildcard rtl/*.sv rtl/common/*.sv rtl/$(patsubst dem_%,%,$(BLOCK))/*.sv)
 sdc = $(wildcard constraints/$(BLOCK)_*.sdc)
 late_flow = flow/lib/backend.mk flow/lib/clock_tree.tcl flow/lib/cts_repair.tcl \
   $(wildcard flow/$(BLOCK)/backend.mk flow/$(BLOCK)/clock_*.tcl flow/$(BLOCK)/route_*.tcl flow/$(BLOCK)/final_*.tcl)
+ifeq ($(BLOCK),dem_tile)
+late_flow += flow/lib/chain_order.tcl
+endif
 block_flow = $(filter-out $(late_flow),$(wildcard flow/$(BLOCK)/*))
 
 # The platform overwrites DONT_USE_CELLS, so the lists go on the command line.
@@ -124,14 +127,15 @@ $(results)/6_final.odb: $(stamps)/final
 # The last violations are repaired on the routed database by a script, and
 # its result is finished again as the flow variant eco, which holds the
 # block's final layout and views.
-# Threshold swaps and hold buffers both need a detailed route over the whole
-# die, which took longer than the rest of the flow, so each runs only where
-# a margin is given (eco_setup_margin=5 stops swaps 5 ps past zero slack,
-# eco_hold_margin=10 leaves room for flat timing at the top).
-eco_setup_margin =
+# Setup is repaired by threshold swaps between masters with equal pins and
+# obstructions, which need no routing (eco_setup_margin=5 stops them 5 ps
+# past zero slack). Hold buffers need a detailed route over the whole die,
+# so they are added only where a margin is given (eco_hold_margin=10 leaves
+# room for flat timing at the top).
+eco_setup_margin = 5
 eco_hold_margin =
 
-$(stamps)/eco: $(results)/6_final.odb $(results)/6_final.spef flow/lib/eco.tcl $(sdc) $(late_flow) FORCE
+$(stamps)/eco: $(results)/6_final.odb $(results)/6_final.spef flow/lib/eco.tcl flow/lib/equal_masters.tcl $(sdc) $(late_flow) FORCE
 	$(call stamp,$(dont_use) $(eco_setup_margin) $(eco_hold_margin))
 
 $(final_results)/6_final.odb: $(stamps)/eco
@@ -184,6 +188,9 @@ tile_views ?= $(tile_build)
 tile_view_files = $(tile_views)/dem_tile.lef $(addprefix $(tile_views)/dem_tile_,slow.lib typ.lib fast.lib)
 orfs += TILE_VIEWS=$(tile_views)
 $(stamps)/synth: $(tile_view_files)
+# The tile's layout is merged into the top's GDS, which is written again
+# when it changes.
+$(stamps)/final $(stamps)/eco: $(tile_views)/6_final.gds
 
 ifeq ($(tile_views),$(tile_build))
 $(tile_view_files) &: FORCE
@@ -221,7 +228,8 @@ clean-block:
 # come from the tile's floorplan, and the top runs beside the tile's
 # placement and checks.
 ci_work = $(CURDIR)/build/ci
-ci_cores ?= 4
+# The parts below ask for 14 threads together, within the machine's 15.
+ci_cores ?= 3
 ci_make = $(MAKE) --no-print-directory work=$(ci_work) NUM_CORES=$(ci_cores) abstract_source=2_floorplan
 function_checks = lock,design,bench,mutants,coverage
 
@@ -238,7 +246,7 @@ ci-function-tile:
 	signoff run signoff/dem_tile.toml --only $(function_checks) --out $(ci_work)/dem_tile-function -j 2
 
 ci-function-top:
-	signoff run signoff/dem_top.toml --only $(function_checks) --out $(ci_work)/dem_top-function -j 5
+	signoff run signoff/dem_top.toml --only $(function_checks) --out $(ci_work)/dem_top-function -j 4
 
 ci-tile-floorplan:
 	$(ci_make) BLOCK=dem_tile floorplan
@@ -258,7 +266,7 @@ xcheck:
 # target fails if any part failed.
 signoff_cores ?= 8
 
-.PHONY: signoff own-checks scan-shift flat-timing power-ratio final-checks
+.PHONY: signoff own-checks scan-shift flat-timing power-ratio final-checks xcheck-netlist
 
 signoff:
 	status=0; \
@@ -269,7 +277,7 @@ signoff:
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-shift flat-timing power-ratio final-checks xcheck
+own-checks: scan-shift flat-timing power-ratio final-checks xcheck xcheck-netlist
 
 # each break must end in SCAN FAIL, so that the check is seen to catch one
 scan-shift:
@@ -290,3 +298,55 @@ power-ratio:
 
 final-checks:
 	openroad -python -no_init -exit -threads 1 scripts/final_checks/final_checks.py
+
+xcheck-netlist:
+	bash scripts/xcheck/run.sh --work build/xcheck_netlist --netlist $(final_top)/6_final.v $(final_tile)/6_final.v
+
+# hand-off views
+# Each level's views go to one folder, taken from its final layout as it
+# stands: make -o keeps the abstract target from rebuilding the layout.
+handoff_dir = $(work)/handoff/$(BLOCK)
+handoff_inputs = $(addprefix $(final_results)/6_final.,odb gds v spef)
+
+# The top's configuration gives the tile's and the SRAM's Liberty for SS and
+# FF only, so its TT view is written with both added here.
+ifeq ($(BLOCK),dem_top)
+handoff_typ_libs = $(filter-out TYP_LIB_FILES: RAM_LIB:,$(shell $(orfs) -s print-TYP_LIB_FILES print-RAM_LIB)) $(tile_views)/dem_tile_typ.lib
+handoff_abstract_vars = TYP_LIB_FILES="$(handoff_typ_libs)"
+endif
+
+.PHONY: handoff handoff-level handoff-readback handoff-boundary
+
+# The views are read back once both levels are written, and stay in place
+# when the read-back fails.
+handoff:
+	$(MAKE) --no-print-directory BLOCK=dem_tile handoff-level
+	$(MAKE) --no-print-directory BLOCK=dem_top handoff-level
+	$(MAKE) --no-print-directory handoff-readback
+
+handoff-level:
+	missing=0; for file in $(handoff_inputs); do \
+	  [ -r $$file ] || { echo "missing $$file"; missing=1; }; done; exit $$missing
+	$(MAKE) --no-print-directory -o $(final_results)/6_final.odb abstract_source=6_final $(handoff_abstract_vars) abstract
+	rm -rf $(handoff_dir)
+	mkdir -p $(handoff_dir)
+	for mode in func shift flow; do \
+	  sdc=$(CURDIR)/constraints/$(BLOCK)_$${mode/flow/func}.sdc; \
+	  $(orfs) run RUN_SCRIPT=$(CURDIR)/scripts/handoff/views.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
+	    HANDOFF_ODB=$(final_results)/6_final.odb HANDOFF_MODE=$$mode HANDOFF_SDC=$$sdc HANDOFF_DIR=$(handoff_dir) || exit 1; \
+	done
+	cp $(final_results)/6_final.gds $(handoff_dir)/$(BLOCK).gds
+	cp $(final_results)/6_final.v $(handoff_dir)/$(BLOCK).v
+	cp $(final_results)/6_final.spef $(handoff_dir)/$(BLOCK).spef
+	cp $(final_results)/$(BLOCK).lef $(handoff_dir)/$(BLOCK).lef
+	for corner in slow typ fast; do \
+	  tclsh scripts/handoff/supply_pins.tcl $(final_results)/$(BLOCK).lef $(final_results)/$(BLOCK)_$$corner.lib \
+	    $(handoff_dir)/$(BLOCK)_$$corner.lib || exit 1; \
+	done
+	scripts/handoff/manifest.sh $(BLOCK) $(build) $(handoff_dir)
+
+handoff-readback:
+	scripts/handoff/readback.sh $(work)/handoff/dem_tile $(work)/handoff/dem_top
+
+handoff-boundary:
+	scripts/handoff/boundary.sh --tile $(work)/handoff/dem_tile --top $(work)/handoff/dem_top --out $(work)/handoff/boundary

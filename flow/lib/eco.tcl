@@ -1,8 +1,9 @@
-# The routed block is repaired in place: setup by threshold swaps, which keep
-# each cell's footprint, and hold by buffers, which are legalized among the
-# locked cells. The nets of every changed cell are then routed again.
+# The routed block is repaired in place: setup by threshold swaps between
+# masters with equal abstracts, which leave every wire as it is, and hold by
+# buffers, whose nets alone lose their wires and are routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_FLOW)/equal_masters.tcl
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
@@ -10,7 +11,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(ECO_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
 puts "before the eco"
@@ -23,40 +23,107 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# equal abstracts
+set faster [dict create]
+foreach pair [equal_master_pairs $::env(PLATFORM_DIR)/lef] {
+  lassign $pair slow fast
+  dict lappend faster $slow $fast
+}
+utl::info FLW 970 "eco: [dict size $faster] masters have a faster twin with equal pins and obstructions"
+
 # setup
-# Swapping a cell to another flavour moved its pin shapes on some cells, which
-# left 32 of its nets open on M1 in the tile, so the swaps run only where a
-# setup margin is given, and their nets are then routed again with the hold
-# buffers' nets.
+# Each round takes the worst path, tries the next faster twin of every cell
+# between its launching register and its endpoint, and keeps the swap that
+# gains most at the endpoint, unless it breaks hold. Swaps keep every wire,
+# so the extracted parasitics stay valid throughout.
 set swapped {}
-global_route -start_incremental
+set refused {}
 if { [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne "" } {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
-    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down \
-    -skip_last_gasp -repair_tns 100 -verbose
-  foreach inst [$block getInsts] {
-    set before [dict get $masters [$inst getName]]
-    set after [[$inst getMaster] getName]
-    if { $before eq $after } {
+  set hold_floor [expr { min(0.0, [worst_slack -min]) }]
+  for { set round 1 } { $round <= 200 } { incr round } {
+    set path_ends [find_timing_paths -path_delay max -group_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]
+    if { [llength $path_ends] == 0 } {
+      break
+    }
+    set pins [[[lindex $path_ends 0] path] pins]
+    set endpoint [lindex $pins 0]
+    set start_slack [get_property $endpoint slack_max]
+
+    set best {}
+    set best_gain 0.0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || ![$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [dict exists $faster $master] && $inst ni $refused } {
+        set cell [sta::Pin_instance $pin]
+        replace_cell $cell [lindex [dict get $faster $master] 0]
+        set gain [expr { [get_property $endpoint slack_max] - $start_slack }]
+        replace_cell $cell $master
+        if { $gain > $best_gain } {
+          set best [list $cell $inst $master]
+          set best_gain $gain
+        }
+      }
+      if { [[$inst getMaster] isSequential] } {
+        break
+      }
+    }
+    if { $best eq {} } {
+      utl::warn FLW 977 "eco: no swap gains on the path to [get_full_name $endpoint]"
+      break
+    }
+
+    lassign $best cell inst master
+    replace_cell $cell [lindex [dict get $faster $master] 0]
+    if { [worst_slack -min] < $hold_floor } {
+      replace_cell $cell $master
+      lappend refused $inst
       continue
     }
-    regsub {_ASAP7_75t_[A-Z]+$} $before {} before_base
-    regsub {_ASAP7_75t_[A-Z]+$} $after {} after_base
-    if { $before_base ne $after_base } {
-      utl::error FLW 971 "the eco turned [$inst getName] from $before into $after"
+    if { $inst ni $swapped } {
+      lappend swapped $inst
     }
-    lappend swapped $inst
+  }
+
+  foreach inst $swapped {
+    set before [dict get $masters [$inst getName]]
+    set after [[$inst getMaster] getName]
+    if { $after ni [dict get $faster $before] } {
+      utl::error FLW 971 "the eco turned [$inst getName] from $before into $after, whose abstract differs"
+    }
+    utl::info FLW 978 "eco: [$inst getName] $before -> $after"
   }
 }
 utl::info FLW 973 "eco: [llength $swapped] cells swapped to a faster flavour"
 
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] ne "CORE" } {
+    continue
+  }
+  incr cells
+  if { [string match *_ASAP7_75t_SL [$master getName]] } {
+    incr slvt
+  }
+}
+utl::info FLW 976 "eco: $slvt of $cells cells are slvt ([format %.2f [expr { 100.0 * $slvt / $cells }]]%)"
+
 # hold
-# Fillers are taken out so that the new buffers find room, and every other
-# cell is locked while they are legalized. The detailed route that follows
-# goes over the whole die, so the step runs only where a hold margin is given.
+# Every old cell is locked during legalization, and only the nets of the new
+# buffers lose their wires. The detailed router still takes pin access and a
+# first pass over the whole die, which on the tile took more than 20 minutes
+# on two threads for one buffer, so the step runs only where a margin is given.
 set added {}
 if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" } {
+  source $::env(FASTROUTE_TCL)
   remove_fillers
+  global_route -start_incremental
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
   foreach inst [$block getInsts] {
     if { ![dict exists $masters [$inst getName]] } {
@@ -66,18 +133,18 @@ if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" } {
     }
   }
   utl::info FLW 974 "eco: [llength $added] hold buffers added"
-}
-if { [llength $added] > 0 } {
-  detailed_placement
-}
-if { [llength $added] + [llength $swapped] > 0 } {
+
+  if { [llength $added] > 0 } {
+    detailed_placement
+  }
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]] } {
       $inst setPlacementStatus PLACED
     }
   }
+
   set touched [dict create]
-  foreach inst [concat $added $swapped] {
+  foreach inst $added {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
@@ -91,15 +158,12 @@ if { [llength $added] + [llength $swapped] > 0 } {
     }
   }
   utl::info FLW 975 "eco: [dict size $touched] nets routed again"
-}
-# Ending the incremental global route drops the detailed wires of every net
-# it holds dirty, the swapped cells' nets too, so it is ended only where new
-# buffers are routed anyway.
-if { [llength $added] + [llength $swapped] > 0 } {
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  if { [llength $added] > 0 } {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  }
+  filler_placement $::env(FILL_CELLS)
 }
-filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
