@@ -2,6 +2,13 @@
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock_post.tcl
 
+# repair
+# Table data and loads run past a whole tile to the tiles they serve, and
+# once routed six such nets came out about a third slower than estimated
+# (0.342 ns against the 0.32 ns limit at SS), so the top repairs slews
+# against a wider margin.
+export SLEW_MARGIN = 40
+
 # final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layer_rc.tcl

@@ -6,3 +6,9 @@ source $::env(TOP_FLOW)/scan_timing.tcl
 # sign-off mode, so they are left untimed from here on, while scan_en stays
 # free so that the shift paths are still repaired.
 set_false_path -from [get_ports {scan_en test_mode}]
+
+# The SRAM clock pins join the register tree after it is built, and once
+# routed their arrival came out later than estimated, so that write data
+# missed hold by 9 ps at FF. The view is typical only. The flow repairs hold
+# into the SRAMs against 40 ps more uncertainty than sign-off's.
+set_clock_uncertainty -hold 48 [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "name == clk"]

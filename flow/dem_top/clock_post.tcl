@@ -20,8 +20,10 @@ proc upstream_nets { net } {
 }
 
 # table srams
-# Each SRAM clock pin joins the leaf net of the nearest register that hangs
-# below the same net, so that it is clocked with the registers it talks to.
+# Each SRAM clock pin gets a copy of the leaf buffer of the nearest register
+# that hangs below the same net, driven from the same net, so that it is
+# clocked with the registers it talks to. Its pin load (25 fF) would slow
+# that leaf's registers if it shared their net.
 set block [ord::get_db_block]
 foreach entry $::sram_clocks {
   lassign $entry name source
@@ -48,9 +50,28 @@ foreach entry $::sram_clocks {
   if { $best eq "NULL" } {
     utl::error FLW 941 "no register below $source near $name"
   }
-  $pin connect $best
-  utl::info FLW 942 "$name clock on [$best getName], [expr { $best_distance / 1000.0 }] um away"
+  set leaf_driver NULL
+  foreach iterm [$best getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if { $leaf_driver ne "NULL" && [regexp {^BUF} [[$leaf_driver getMaster] getName]] } {
+    set index [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clock_sram_*]]
+    set copy [odb::dbInst_create $block [$leaf_driver getMaster] clock_sram_$index]
+    $copy setLocation [expr { int($px) }] [expr { int($py) }]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    set net [odb::dbNet_create $block clock_sram_$index]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    $pin connect $net
+  } else {
+    $pin connect $best
+  }
+  utl::info FLW 942 "$name clock beside [$best getName], [expr { $best_distance / double([$block getDbUnitsPerMicron]) }] um away"
 }
 
+source $::env(TOP_FLOW)/clock_trim.tcl
 source $::env(TOP_FLOW)/clock_chains.tcl
 source $::env(PROJECT_FLOW)/cts_repair.tcl

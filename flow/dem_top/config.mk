@@ -35,6 +35,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+# The top's taps take the tiles' LVT flavour so that the well check, which
+# knows taps only by the masters of the top's own database, counts the taps
+# inside the tiles too.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/anchors.tcl

@@ -19,3 +19,15 @@ foreach from [list [get_ports {scan_in[*]}] $test_inputs] {
 }
 set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
 set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+
+# Sign-off counts a scan input from the register nearest the mean arrival at
+# each corner on its own, while the flow picks one register for all corners.
+# With the top's registers spread over about 180 ps, a chain head late
+# against the mean at SS missed hold by 24 ps in shift, where the flow saw
+# it met. The flow repairs the chain heads against an input 100 ps earlier.
+set core_heads {}
+for {set chain 0} {$chain < 37} {incr chain} {
+  lappend core_heads [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}[at_mean_arrival clk_core] -min -100 $core_heads
+set_input_delay {*}[at_mean_arrival clk_ahb] -min -100 [get_ports {scan_in[37]}]

@@ -1,0 +1,168 @@
+# delay chain trim
+# The top's port registers must meet the tiles' own port registers, which
+# sit between the tile's shortest and longest clock path of its slow view.
+# The chain ahead of the register root is lengthened or shortened until the
+# mean arrival of the port registers is nearest that point, and a chain
+# ahead of the earlier head until both strips' port registers agree.
+source $::env(TOP_FLOW)/clock_structure.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+proc rise_arrival { pin } {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc tile_latency { } {
+  foreach file $::env(SLOW_LIB_FILES) {
+    if { ![string match *dem_tile* [file tail $file]] } {
+      continue
+    }
+    set text [read [set channel [open $file]]]
+    close $channel
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      regexp "pin\\(\"?clk_core\"?\\).*?timing_type : $type;.*?cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value
+      lappend values $value
+    }
+    return [mean $values]
+  }
+  utl::error FLW 984 "no slow view of the tile in SLOW_LIB_FILES"
+}
+
+# The structure is dont_touch for the tree builder and repair, which also
+# bars these edits, so it is released here and held again after the trim.
+proc hold_structure { block flag } {
+  foreach inst [$block getInsts] {
+    if { [string match clock_* [$inst getName]] } {
+      $inst setDoNotTouch $flag
+      if { ![is_tap $inst] } {
+        [output_net $inst] setDoNotTouch $flag
+      }
+    }
+  }
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# stages of the chain named prefix right ahead of the buffer target
+proc chain_length { target prefix } {
+  set count 0
+  set inst [driver_of [[$target findITerm A] getNet]]
+  while { $inst ne "NULL" && [string match ${prefix}_* [$inst getName]] } {
+    incr count
+    set inst [driver_of [[$inst findITerm A] getNet]]
+  }
+  return $count
+}
+
+proc lengthen_chain { block target prefix } {
+  set index 0
+  while { [$block findInst ${prefix}_$index] ne "NULL" } {
+    incr index
+  }
+  lassign [$target getLocation] x y
+  set net [[$target findITerm A] getNet]
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set buffer [clock_buffer ${prefix}_$index $::clock_delay_cell $net $x [expr { $y + 4 * $row * ($index + 1) }]]
+  [$target findITerm A] disconnect
+  [$target findITerm A] connect [output_net $buffer]
+}
+
+proc shorten_chain { target prefix } {
+  set last [driver_of [[$target findITerm A] getNet]]
+  if { $last eq "NULL" || ![string match ${prefix}_* [$last getName]] } {
+    return 0
+  }
+  set input [[$last findITerm A] getNet]
+  set output [output_net $last]
+  [$target findITerm A] disconnect
+  [$target findITerm A] connect $input
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $output
+  return 1
+}
+
+proc change_chain { block target prefix change } {
+  for { set step 0 } { $step < abs($change) } { incr step } {
+    if { $change > 0 } {
+      lengthen_chain $block $target $prefix
+    } elseif { ![shorten_chain $target $prefix] } {
+      break
+    }
+  }
+}
+
+hold_structure $block 0
+set latency [tile_latency]
+set tile_pins {}
+foreach tile [tile_instances $block] {
+  foreach iterm [$tile getITerms] {
+    if { [$iterm getNet] ne "NULL" && [string match clock_tile_* [[$iterm getNet] getName]] } {
+      lappend tile_pins [get_pins "[$tile getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+set ports [port_register_pins]
+set middle [expr { ([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2 }]
+set west_ports {}
+set east_ports {}
+foreach pin $ports {
+  if { [lindex [[[sta::sta_to_db_pin $pin] getInst] getLocation] 0] < $middle } {
+    lappend west_ports $pin
+  } else {
+    lappend east_ports $pin
+  }
+}
+set root [$block findInst clock_register_root]
+set stage_delay 28.0
+
+set settled 0
+for { set round 0 } { $round < 4 && !$settled } { incr round } {
+  set target [expr { [mean [lmap pin $tile_pins { rise_arrival $pin }]] + $latency }]
+  set arrival [mean [lmap pin $ports { rise_arrival $pin }]]
+  set west [mean [lmap pin $west_ports { rise_arrival $pin }]]
+  set east [mean [lmap pin $east_ports { rise_arrival $pin }]]
+  set stages [chain_length $root clock_delay]
+  if { $stages > 0 } {
+    set stage_delay [expr { ([rise_arrival [get_pins clock_register_root/A]] - [rise_arrival [get_pins clock_delay_0/A]]) / $stages }]
+  }
+  set change [expr { round(($target - $arrival) / $stage_delay) }]
+  set side_change [expr { round(($west - $east) / $stage_delay) }]
+  utl::info FLW 985 [format "port registers at %.1f ps (west %.1f, east %.1f), tile port registers at %.1f ps, %d stages of %.1f ps, change %d and %d" \
+    $arrival $west $east $target $stages $stage_delay $change $side_change]
+  if { $change == 0 && $side_change == 0 } {
+    set settled 1
+    continue
+  }
+  change_chain $block $root clock_delay $change
+  # the later strip sheds its own stages first, then the earlier one gains
+  set later [expr { $side_change > 0 ? "west" : "east" }]
+  set earlier [expr { $side_change > 0 ? "east" : "west" }]
+  set shed [expr { min(abs($side_change), [chain_length [$block findInst clock_${later}_head] clock_${later}_delay]) }]
+  change_chain $block [$block findInst clock_${later}_head] clock_${later}_delay [expr { -$shed }]
+  change_chain $block [$block findInst clock_${earlier}_head] clock_${earlier}_delay [expr { abs($side_change) - $shed }]
+  global_connect
+  estimate_parasitics -placement
+}
+hold_structure $block 1
+if { !$settled } {
+  utl::warn FLW 987 "delay chains still moving after $round rounds"
+}
+
+set arrivals [lmap pin $ports { rise_arrival $pin }]
+set spread [expr { [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] }]
+utl::info FLW 986 [format "%d port registers, mean %.1f ps, spread %.1f ps, chain of %d, strip chains %d west and %d east" \
+  [llength $ports] [mean $arrivals] $spread [chain_length $root clock_delay] \
+  [chain_length [$block findInst clock_west_head] clock_west_delay] [chain_length [$block findInst clock_east_head] clock_east_delay]]
