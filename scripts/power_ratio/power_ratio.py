@@ -27,8 +27,8 @@ class CheckError(Exception):
 
 def arguments():
     parser = argparse.ArgumentParser(
-        description="Idle and partial standard-cell power against the sustained run, "
-        "from gate-level simulation of the testbench on the routed netlists")
+        description="Sustained, partial and idle power of the block, and the idle and partial "
+        "standard-cell power against sustained, from the testbench's runs on the routed netlists")
     parser.add_argument("--tile-netlist", default=f"{TILE_RESULTS}/6_final.v")
     parser.add_argument("--tile-spef", default=f"{TILE_RESULTS}/6_final.spef")
     parser.add_argument("--tile-lib", default=f"{TILE_RESULTS}/dem_tile_typ.lib",
@@ -46,6 +46,8 @@ def arguments():
                         help="samples of each vector case skipped before the window opens")
     parser.add_argument("--activity", action="append", default=[], metavar="RUN=FILE",
                         help="use this windowed SAIF for a run instead of simulating it")
+    parser.add_argument("--sram-mw", type=float, default=3.0,
+                        help="power counted for each fakeram_256x64, whose model has no power data")
     parser.add_argument("--jobs", type=int, default=3)
     return parser.parse_args()
 
@@ -318,6 +320,10 @@ def simulate(binary, work, name, settle, period):
 
 
 # power
+RESULT_KEYS = ("internal", "switching", "leakage", "total", "sram_internal", "sram_switching",
+               "sram_leakage", "srams", "annotated", "pins")
+
+
 def power_session(args, work, name, design, saif):
     top = design == "dem_top"
     folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
@@ -341,16 +347,123 @@ def power_session(args, work, name, design, saif):
                                  str(HERE / "power.tcl")],
                                 cwd=ROOT, env=environment, stdout=output, stderr=subprocess.STDOUT)
     text = log.read_text()
+    if result.returncode != 0 or re.search(r"^Error", text, re.M):
+        raise CheckError(f"sta on {design} for run {name} failed ({log})")
+
+    # parasitics
+    if not args.no_spef:
+        found = re.search(r"^PARASITICS missing (\d+) floating (\d+) first (.*)$", text, re.M)
+        if not found:
+            raise CheckError(f"sta on {design}: no parasitic annotation report ({log})")
+        if int(found.group(1)) > 0:
+            raise CheckError(f"{found.group(1)} driven nets of {design} get nothing from its SPEF, "
+                             f"first {found.group(3).strip()} ({log})")
+        if "PARASITICS unparsed" in text:
+            raise CheckError(f"sta on {design}: parasitic annotation report not understood ({log})")
+
+    # figures of each copy
     results = {}
     for line in text.splitlines():
         fields = line.split()
-        if fields[:1] == ["RESULT"]:
-            values = dict(zip(fields[2::2], fields[3::2]))
-            results[fields[1]] = {key: float(value) for key, value in values.items()}
-    expected = 1 if top else CHANNELS
-    if result.returncode != 0 or re.search(r"^Error", text, re.M) or len(results) != expected:
-        raise CheckError(f"sta on {design} for run {name} failed ({log})")
+        if fields[:1] != ["RESULT"]:
+            continue
+        values = dict(zip(fields[2::2], fields[3::2]))
+        if len(fields) % 2 or tuple(values) != RESULT_KEYS:
+            raise CheckError(f"sta on {design}: result line not understood: {line} ({log})")
+        results[fields[1]] = {key: float(value) for key, value in values.items()}
+    expected = {"top"} if top else {f"g_channel[{c}].u_tile" for c in range(CHANNELS)}
+    if set(results) != expected:
+        raise CheckError(f"sta on {design} for run {name} gave results for {sorted(results)} ({log})")
     return results
+
+
+def figures(parts, args):
+    power = {}
+    for name in RUNS:
+        top = parts[(name, "dem_top")]["top"]
+        tiles = parts[(name, "dem_tile")]
+        copies = [top, *tiles.values()]
+        internal = top["internal"] - top["sram_internal"] + sum(tile["internal"] for tile in tiles.values())
+        switching = top["switching"] - top["sram_switching"] + sum(tile["switching"] for tile in tiles.values())
+        leakage = top["leakage"] - top["sram_leakage"] + sum(tile["leakage"] for tile in tiles.values())
+        cells = 1e3 * (internal + switching + leakage)
+        levels = 1e3 * (top["total"] - top["sram_internal"] - top["sram_switching"] - top["sram_leakage"]
+                        + sum(tile["total"] for tile in tiles.values()))
+        if abs(cells - levels) > 1e-3 * max(levels, 1.0):
+            raise CheckError(f"run {name}: power parts add up to {cells:.3f} mW, totals to {levels:.3f} mW")
+        srams = int(top["srams"])
+        power[name] = {
+            "internal": 1e3 * internal,
+            "switching": 1e3 * switching,
+            "dynamic": 1e3 * (internal + switching),
+            "leakage": 1e3 * leakage,
+            "cells": cells,
+            "srams": srams,
+            "sram": srams * args.sram_mw,
+            "total": cells + srams * args.sram_mw,
+            "top": 1e3 * (top["total"] - top["sram_internal"] - top["sram_switching"] - top["sram_leakage"]),
+            "tiles": [1e3 * tiles[key]["total"] for key in sorted(tiles)],
+            "annotated": min(100.0 * part["annotated"] / part["pins"] for part in copies),
+        }
+    return power
+
+
+def report(power, windows, args, period):
+    spef = {"dem_top": args.top_spef, "dem_tile": args.tile_spef}
+    netlist = {"dem_top": args.top_netlist, "dem_tile": args.tile_netlist}
+    lines = [
+        "Written by scripts/power_ratio/power_ratio.py.",
+        "",
+        "Corner: TT, ASAP7 typical Liberty at 0.70 V and 25 C.",
+        "Netlists and parasitics:",
+        *[f"  {design:<9} {netlist[design]}\n  {'':<9} {'no SPEF' if args.no_spef else spef[design]}"
+          for design in ("dem_top", "dem_tile")],
+        "Activity: the testbench's sustained, partial and idle runs on these netlists, without cell",
+        f"delays (glitches are not counted). Each window runs from sample row {args.settle} of the run's",
+        f"vector case to its last row, with clk_core at {period:g} ns. Every tile copy has its own activity.",
+        f"SRAMs: {power['sustained']['srams']} fakeram_256x64 at {args.sram_mw:g} mW each. This is an estimate, "
+        "because the",
+        "SRAM model is typical-only and has no power data. The ratios are on standard-cell power.",
+    ]
+    if args.no_spef:
+        lines.append("Estimate: no SPEF was read, so nets carry pin capacitance only.")
+    lines.append("")
+
+    # power table
+    header = (f"{'run':<10} {'window ns':>17} {'cycles':>6} {'internal':>9} {'switching':>9} "
+              f"{'dynamic':>8} {'leakage':>8} {'cells':>8} {'SRAMs':>6} {'total':>8} {'of sust.':>8}")
+    lines += ["Power in mW", header, "-" * len(header)]
+    sustained = power["sustained"]["cells"]
+    for name in RUNS:
+        figure = power[name]
+        if name in windows:
+            start, end = windows[name]
+            window = f"{start:.1f}-{end:.1f}"
+            cycles = f"{round((end - start) / period):d}"
+        else:
+            window, cycles = "given", "-"
+        share = 100.0 * figure["cells"] / sustained if sustained > 0 else float("nan")
+        lines.append(f"{name:<10} {window:>17} {cycles:>6} {figure['internal']:9.3f} "
+                     f"{figure['switching']:9.3f} {figure['dynamic']:8.3f} {figure['leakage']:8.3f} "
+                     f"{figure['cells']:8.3f} {figure['sram']:6.1f} {figure['total']:8.3f} {share:7.2f}%")
+    lines.append("")
+
+    # levels
+    lines.append("Standard cells by level in mW: the top's own cells and nets, then tiles 0 to 7")
+    for name in RUNS:
+        figure = power[name]
+        lines.append(f"{name:<10} top {figure['top']:6.3f}  tiles {sum(figure['tiles']):7.3f}: "
+                     + " ".join(f"{tile:.3f}" for tile in figure["tiles"]))
+    lines.append("")
+    return lines
+
+
+def collect(pool, jobs):
+    try:
+        return {key: job.result() for key, job in jobs.items()}
+    except Exception:
+        pool.shutdown(cancel_futures=True)
+        raise
 
 
 def main():
@@ -358,6 +471,8 @@ def main():
     os.chdir(ROOT)
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    table = work / "power.txt"
+    table.unlink(missing_ok=True)
     began = time.time()
     try:
         given = {}
@@ -377,76 +492,58 @@ def main():
         activity = dict(given)
         windows = {}
         simulated = [name for name in RUNS if name not in given]
+        description = json.loads((ROOT / "design.json").read_text())
+        period = description["clocks"][0]["period_ns"]
         if simulated:
-            design = json.loads((ROOT / "design.json").read_text())
-            period = design["clocks"][0]["period_ns"]
             binary = build_bench(args, work, [Path(args.tile_netlist).resolve(),
                                               Path(args.top_netlist).resolve()])
+            jobs = {}
             with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-                jobs = {name: pool.submit(simulate, binary, work, name, args.settle, period)
-                        for name in simulated}
-                for name, job in jobs.items():
-                    windows[name] = job.result()
-                    activity[name] = work / f"{name}.saif"
+                for name in simulated:
+                    jobs[name] = pool.submit(simulate, binary, work, name, args.settle, period)
+                windows = collect(pool, jobs)
+            for name in simulated:
+                activity[name] = work / f"{name}.saif"
 
         # power of each part
+        jobs = {}
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            jobs = {(name, design): pool.submit(power_session, args, work, name, design, activity[name])
-                    for name in RUNS for design in ("dem_top", "dem_tile")}
-            parts = {key: job.result() for key, job in jobs.items()}
-    except CheckError as error:
-        print(f"error: {error}")
-        print("POWER FAIL")
-        return 1
+            for name in RUNS:
+                for design in ("dem_top", "dem_tile"):
+                    jobs[(name, design)] = pool.submit(power_session, args, work, name, design, activity[name])
+            parts = collect(pool, jobs)
+        power = figures(parts, args)
     except Exception as error:
-        print(f"error: the check stopped: {error!r}")
-        print("POWER FAIL")
+        text = str(error) if isinstance(error, CheckError) else f"the check stopped: {error!r}"
+        lines = [f"error: {text}", "POWER FAIL"]
+        print("\n".join(lines))
+        table.write_text("\n".join(["Written by scripts/power_ratio/power_ratio.py.", "", *lines]) + "\n")
         return 1
 
-    # figures
-    power = {}
-    lowest = 100.0
-    print("Standard-cell power at the typical corner (TT, 0.7 V, 25 C). The four SRAMs")
-    print("(fakeram_256x64) are left out; the top's figure is its own cells and nets, and")
-    print("each of the eight tile copies is counted with its own activity.")
-    if args.no_spef:
-        print("Estimate: no SPEF was read, so nets carry pin capacitance only.")
-    print()
-    print(f"{'run':<10} {'window ns':>19} {'top mW':>8} {'tiles mW':>9} {'total mW':>9} "
-          f"{'leakage mW':>11} {'annotated':>10}")
-    for name in RUNS:
-        top = parts[(name, "dem_top")]["top"]
-        tiles = parts[(name, "dem_tile")]
-        top_mw = 1e3 * (top["total"] - top["sram"])
-        tiles_mw = 1e3 * sum(copy["total"] for copy in tiles.values())
-        leakage_mw = 1e3 * (top["leakage"] - top["sram_leakage"]
-                            + sum(copy["leakage"] for copy in tiles.values()))
-        power[name] = top_mw + tiles_mw
-        shares = [100.0 * part["annotated"] / part["pins"] for part in [top, *tiles.values()]]
-        lowest = min(lowest, *shares)
-        start, end = windows.get(name, (0.0, 0.0))
-        window = f"{start:.1f}-{end:.1f}" if name in windows else "given"
-        print(f"{name:<10} {window:>19} {top_mw:8.3f} {tiles_mw:9.3f} {power[name]:9.3f} "
-              f"{leakage_mw:11.3f} {min(shares):9.2f}%")
-        print(f"{'':<10} tile copies mW: " + " ".join(f"{1e3 * tiles[key]['total']:.3f}" for key in sorted(tiles)))
-    print()
-
+    # verdict
+    lines = report(power, windows, args, period)
     failures = []
+    lowest = min(figure["annotated"] for figure in power.values())
+    lines.append(f"cell pins with activity: at least {lowest:.2f}% in every part")
     if lowest < args.min_annotated:
         failures.append(f"only {lowest:.1f}% of pins got activity, at least {args.min_annotated:g}% needed")
-    if power["sustained"] <= 0.0:
-        failures.append("the sustained run has no power")
-        power["sustained"] = float("nan")
+    if power["sustained"]["srams"] != 4:
+        failures.append(f"the top holds {power['sustained']['srams']} fakeram_256x64, not 4")
+    sustained = power["sustained"]["cells"]
+    if not sustained > 0.0:
+        failures.append("the sustained run has no standard-cell power")
+        sustained = float("nan")
     for name, limit in (("idle", args.idle_limit), ("partial", args.partial_limit)):
-        ratio = 100.0 * power[name] / power["sustained"]
+        ratio = 100.0 * power[name]["cells"] / sustained
         verdict = "pass" if ratio <= limit else "FAIL"
-        print(f"{name + ' / sustained':<22} {ratio:6.2f}%   limit {limit:g}%   {verdict}")
-        if ratio > limit:
+        lines.append(f"{name + ' / sustained':<22} {ratio:6.2f}%   limit {limit:g}%   {verdict}")
+        if not ratio <= limit:
             failures.append(f"{name} is {ratio:.2f}% of sustained, above {limit:g}%")
-    print(f"run time {time.time() - began:.0f} s")
-    for failure in failures:
-        print(f"error: {failure}")
-    print("POWER FAIL" if failures else "POWER PASS")
+    lines.append(f"run folder {work}, run time {time.time() - began:.0f} s")
+    lines += [f"error: {failure}" for failure in failures]
+    lines.append("POWER FAIL" if failures else "POWER PASS")
+    print("\n".join(lines))
+    table.write_text("\n".join(lines) + "\n")
     return 1 if failures else 0
 
 
