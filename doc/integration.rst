@@ -1,0 +1,272 @@
+Coffeeberry-DEM integration notes
+=================================
+
+``dem_top`` is the dynamic-element-matching encoder of the eight transmit
+chains. It is placed between the digital up-converters, which abut its west
+edge, and the DAC retiming latches, which face its east edge across the
+analog boundary. Every ``clk_core`` cycle each channel takes one 16-bit
+sample and drives 31 unary and 5 binary LSB cells, 8 cycles later on every
+channel. Software reaches the block through a 32-bit AHB-Lite slave on the
+fabric clock at the north edge. Inside, eight copies of the channel tile
+``dem_tile`` are stacked in one column with four table SRAMs in the west
+strip. Function, floorplan and clocking are given in the Coffeeberry-DEM
+specification, and every port and register in the Coffeeberry-DEM interface
+description.
+
+Outline and pins
+----------------
+
+The figures are read from the current layouts, the top's of run
+``top_route_1`` and the tile's of run ``tile_route_2``. The top was built with
+the views of ``tile_route_1``, whose outline, pins and supply straps equal the
+final tile's. Coordinates are in um from the lower left corner. Pins are
+0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5, whose track pitch is
+0.048 um.
+
+==================  ==============================  ===========================
+Item                ``dem_top``                     ``dem_tile``
+==================  ==============================  ===========================
+die                 154.45 x 558.36                 116.316 x 54.0
+core inset          1.08 on every side              0.54 west and east, 0.27
+                                                    north and south
+signal pins         M4 west and east, M5 north      M4 west and east
+signal routing      M1 to M7                        M1 to M6
+supply pins         M9                              M6
+==================  ==============================  ===========================
+
+=====  ============================================  ==============
+Edge   Pins of ``dem_top``                           Spacing (um)
+=====  ============================================  ==============
+west   samples, 18 per channel in its tile's row     about 2.07
+east   drives, 36 per channel level with the         1.296 to 1.344
+       tile's drive pins, and ``clk_core``
+north  scan, test, resets, ``clk_ahb``, AHB port     0.864 to 0.912
+south  none
+=====  ============================================  ==============
+
+On the north edge ``scan_in[k]`` and ``scan_out[k]`` come in turn from the
+west for k = 0 to 37 (x 1.548 to 68.316), then ``scan_en``, ``test_mode``,
+``rst_core_n``, ``rst_ahb_n`` and ``clk_ahb`` (69.228 to 72.780), then the AHB
+port (73.644 to 152.892). Tile 0 is northmost. From north to south a channel's
+west pins are ``smp_valid``, ``smp_mark`` and sample bits 0 to 15, and its
+east pins are unary bits 0 to 30, then binary bits 0 to 4. The sample pins
+stay at least 1.08 um clear of the height of the SRAM beside the tile, which
+sits against the west core edge (x 1.08 to 17.80).
+
+=======  ==================  ===================  ===================
+Channel  Tile row (y)        Sample pins (y)      Drive pins (y)
+=======  ==================  ===================  ===================
+0        460.08 to 514.08    477.804 to 513.036   467.340 to 513.420
+1        395.28 to 449.28    396.300 to 431.580   402.540 to 448.620
+2        330.48 to 384.48    348.204 to 383.436   337.740 to 383.820
+3        265.68 to 319.68    266.700 to 301.980   272.940 to 319.020
+4        200.88 to 254.88    218.604 to 253.836   208.140 to 254.220
+5        136.08 to 190.08    137.100 to 172.380   143.340 to 189.420
+6        71.28 to 125.28     89.004 to 124.236    78.540 to 124.620
+7        6.48 to 60.48       7.500 to 42.780      13.740 to 59.820
+=======  ==================  ===================  ===================
+
+The LEF view obstructs every layer that the block uses over its whole
+outline, so no chip wiring crosses the block.
+
+Abutment and port budgets
+-------------------------
+
+The budgets are the specification's (section Timing budget), in the
+functional mode at SS with 5% on-chip variation. Each is counted from the
+mean clock arrival at the block's own port registers, with the minimum at 0.
+Sign-off assumes a ``BUFx2_ASAP7_75t_R`` driving every input.
+
+======================================  ============  ================  =====
+Ports                                   Clock         Budget (max)      Load
+======================================  ============  ================  =====
+``smp_data``, ``smp_valid``,            ``clk_core``  410 ps input
+``smp_mark``
+``drv_unary``, ``drv_binary``           ``clk_core``  510 ps output     10 fF
+AHB inputs                              ``clk_ahb``   1.8 ns input
+``ahb_hreadyout``, ``ahb_hrdata``,      ``clk_ahb``   1.8 ns output     5 fF
+``ahb_hresp``
+``scan_in[36:0]``, ``scan_out[36:0]``   ``clk_core``  1.8 ns each way   5 fF
+``scan_in[37]``, ``scan_out[37]``       ``clk_ahb``   1.8 ns each way   5 fF
+======================================  ============  ================  =====
+
+The scan budgets apply in shift. The up-converters and the retiming latches
+must be clocked later than the block's clock pins by its insertion delay (see
+Clocks). The up-converters deliver a sample on every channel in every cycle
+with no backpressure. A cycle with ``smp_valid`` low is a zero sample, and
+``smp_mark`` counts only together with ``smp_valid``. All-low drives are the
+off state of the cell arrays, not the zero-sample code (interface description,
+section Enable and disable at the ports). The latency is the same on every
+channel and a table swap does not change it (specification, section Latency).
+
+Clocks
+------
+
+============  ==========================  ===========  =======
+Clock         Pin                         Functional   Shift
+============  ==========================  ===========  =======
+``clk_core``  east edge, M4, y 260.268    983.04 MHz   100 MHz
+``clk_ahb``   north edge, M5, x 72.780    250 MHz      100 MHz
+============  ==========================  ===========  =======
+
+``clk_core`` is eight times 122.88 MHz, derived from the DAC sample clock,
+and enters in the channel between tiles 3 and 4. ``clk_ahb`` is asynchronous
+to it, and every crossing goes through the clock-domain bridge. Sign-off
+holds 30 ps of setup and 8 ps of hold uncertainty on every clock, and the
+sources' jitter must fit in those figures. Both clocks must run whenever a
+reset is held, because each reset acts through a synchronizer. In shift the
+two clocks can come from separate sources, since every chain stays in one
+domain.
+
+Figures from the run named; later runs are recorded in runs/. The top's tree
+in ``top_route_1`` is the tree builder's, not the designed trunk and spines.
+It is being rebuilt, and the top's figures will be updated.
+
+============================================  ================  ===============
+Figure at SS                                  ``tile_route_2``  ``top_route_1``
+============================================  ================  ===============
+mean ``clk_core`` arrival at the registers    330 ps            718 ps
+``clk_core`` skew                             29 ps             177 ps
+port registers from the mean (func)           18 ps             60.7 ps
+============================================  ================  ===============
+
+In the top, 18 of 432 port registers were over the limit of 50.9 ps. The
+tile's views give 295 to 339 ps of insertion delay at SS (``top_route_1``).
+The run records give no insertion delay for ``clk_ahb``.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ahb_n`` are asynchronous and active low. Each reaches
+only the first stage of its own synchronizer, so neither needs a timing
+relation to either clock. With ``test_mode`` at 1 the synchronizers are
+bypassed and the pins drive the resets directly.
+
+``rst_core_n`` alone resets every compute-domain register, the tiles' table
+banks and swap flags included, and the clock-domain bridge, and it keeps the
+SRAM contents. Every drive is low within 16 ``clk_core`` cycles of its falling
+edge. After release every channel is disabled and the tile clocks stop 8
+cycles later. ``rst_ahb_n`` alone resets the AHB slave and both halves of the
+bridge, while the register file, the loader and the tiles run on with the
+last register values, so samples and drives are not disturbed.
+
+The two resets can be asserted and released in either order, alone or
+together, since either one resets both halves of the bridge through a
+handshake that always completes (specification, section Bridge reset). At
+power-up each reset pin must be held low for at least 10 ``clk_ahb`` cycles
+with both clocks running. While ``rst_ahb_n`` is low, masters issue only IDLE
+transfers. An access that meets a reset ends with ERROR, with either no effect
+or its complete effect, and software repeats it. In the first cycle after a
+reset ends an access either completes normally or ends with ERROR and no
+effect. A table write that ends with ERROR because of a reset may already be
+in the SRAM, so software rewrites the whole set before loading it.
+
+Software sequences
+------------------
+
+The registers, and the outcome where requests meet, are given in the
+interface description (sections Register map and Where requests meet).
+Cycles are ``clk_core`` cycles from the completion of the AHB write.
+
+===========  ========================================  ========================
+Sequence     Writes for channel c                      Done when
+===========  ========================================  ========================
+enable       1 to bit c of ``CHAN_EN``                 ``STATUS`` bit c is 1,
+                                                       within 16 cycles
+disable      0 to bit c of ``CHAN_EN``                 drives all low within
+                                                       8 cycles
+table write  two 32-bit writes a word to the table     the upper half commits
+             window, lower half first                  the word
+load         set s to field c of ``TABLE_SET``, then   ``STATUS`` bit 8 + c
+             1 to bit c of ``LOAD``                    clears
+swap         after the load, 1 to bit c of             ``STATUS`` bit 16 + c
+             ``SWAP_ARM``                              clears
+===========  ========================================  ========================
+
+Set s, word m of channel c is word 128 (c mod 2) + 8 s + m of SRAM c / 2
+(specification, section Top). After an enable the drives are the reference
+model's from reset. A disable keeps the table banks and a pending swap, and a
+disabled channel can be loaded. A swap is taken by the channel's next marked
+sample, so the up-converter marks the first sample of the new table, and a
+disabled channel sees no marks.
+
+Supply
+------
+
+The top's supply pins are vertical M9 straps 1.6 um wide over the core height
+(y 1.071 to 557.289), 14 for each net. The VDD straps start at
+x = 2.28 + 10.8 k, and each VSS strap lies 5.4 um east of a VDD strap. Below
+them, horizontal M8 straps 1.6 um wide repeat every 5.4 um for each net (VDD
+centred at y = 2.247 + 5.4 k, VSS 2.7 um above) and land on the M6 strap pins
+of every tile. The tile's pins are horizontal M6 straps 0.288 um wide, ten
+for each net, VDD centred at y = 1.167 + 5.4 k and VSS 2.7 um above.
+
+The M9 straps are fed from bumps at a pitch of 50 um for each rail. The
+static drop is at most 3% on each rail, shared as 1% in the tile and 2% in
+the top because the drops add. The analysis holds each rail at the supply
+along its M9 pins, so the drop from the bumps to those pins is in neither
+share. Each SRAM is counted at 3 mW. The tile's drop was 0.43%
+(``tile_route_2``), and the top's has not been measured (see Open items).
+
+Scan
+----
+
+Every flop is an ASAP7 SDFH scan flop, which has only an inverted output, so
+every stage of a chain inverts, and a chain of odd length inverts from
+``scan_in`` to ``scan_out``. Patterns must allow for both. While the chains
+shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 100 MHz and
+the reset pins are held high. ``scan_en`` is also the test enable of every
+clock gate. Only the functional and shift modes are timed. The lengths were
+traced in run ``own_checks_1``, where a random stream shifted through every
+chain gave SCAN PASS.
+
+=========  ============  ==================================  =============
+Chains     Clock         Flops                               Length
+=========  ============  ==================================  =============
+0 to 31    ``clk_core``  tile c, in chains 4c to 4c + 3      588
+32 to 36   ``clk_core``  the top's compute domain            393, 394 (36)
+37         ``clk_ahb``   the top's fabric domain             102
+=========  ============  ==================================  =============
+
+Table SRAM model
+----------------
+
+The four SRAMs are ``fakeram_256x64`` macros of 16.72 x 42.0 um, mirrored so
+that their M4 pins face the tiles. The model is an abstract only, and the
+top's GDS holds an empty cell for it, to be replaced by the memory's own
+layout. Its timing view is typical only (0.7 V, 25 C), so the constraints
+derate it by 10% instead of 5% at every corner. It has no usable power data,
+so each SRAM is counted at 3 mW. Every figure that rests on this model is an
+estimate.
+
+Open items
+----------
+
+The design is not signed off. The misses below are those in
+``signoff/pending``, which is the current list. The top's figures are from
+``top_route_1``, the tile's from ``tile_route_2`` and flat timing from
+``own_checks_1``.
+
+================  ===========================================================
+Check             Miss
+================  ===========================================================
+top power, IR     Not measured, because the sustained workload hangs on the
+                  top's netlist from an all-zero start. The RTL fix came
+                  after the layout.
+top wells         792 n-wells reach no tap in the top's GDS, the first at
+                  (85.2, 353.7) over tile 3. The cause is not yet found.
+top parasitics    24 scan port buffer nets lack parasitics. The renaming that
+                  fixes it came after the layout.
+top hold          -24.1 ps in shift at SS (``scan_in[32]`` to a loader flop)
+                  and -8.9 ps in func at FF (37 SRAM write-data pins).
+top clocks        Port registers up to 60.7 ps from the mean (limit 50.9 ps),
+                  and 100 ps of clock slew at TT on 4 flops (limit 60 ps).
+top slew          6 pins over 0.32 ns at SS, the worst 0.342 ns.
+top levels        The tile's sign-off is not a pass, and the top was built
+                  from the first routed tile's views.
+top record        No recorded sign-off run of the top yet.
+tile setup        -5.1 ps at SS in func on 4 of 4,716 comparator endpoints,
+                  TNS -12.9 ps. The ECO that reaches +5.1 ps is not routed.
+flat timing       FLAT FAIL on the tile's setup miss (eight copies, TNS
+                  -101.1 ps) and the -8.9 ps hold at the SRAM write data.
+================  ===========================================================
