@@ -7,10 +7,10 @@ dem_tile,core_area_um2,6160.52
 dem_tile,die_area_um2,6281.06
 dem_tile,excepted_endpoints,0
 dem_tile,exceptions,2
-dem_tile,hold_slack_ns,0.009302
+dem_tile,hold_slack_ns,0.009118
 dem_tile,period_ns,1.01725
-dem_tile,power_mw,3.69558
-dem_tile,setup_slack_ns,-0.005081
+dem_tile,power_mw,3.69579
+dem_tile,setup_slack_ns,0.006087
 dem_tile,synth_cells,25782
 dem_tile,timed_endpoints,9514
 dem_tile,wire_length_um,150879
