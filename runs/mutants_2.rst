@@ -111,10 +111,34 @@ Weaknesses
      - The flag reaches the next node with address 0 and a zero payload, which starts no load, and every node leaves reset at the same edge. No stimulus tells the two apart.
    * - top 98, sequencer countdown stuck at 0
      - ``clk_en`` falls two cycles after ``chan_en``, which still clocks the clear into every stage. The difference shows only when a channel is enabled again within eight cycles of its disable: it then starts one cycle later. Two ``CHAN_EN`` writes are never that close at the specified clocks, and any start within 16 cycles is allowed.
-   * - top 110, compute half's pending reset flag stuck at 0
-     - New in this draw. The flag matters only for a short compute reset that falls inside the echo of the previous one, with an access waiting on the bridge. An access can raise its request one ``clk_ahb`` cycle after the fabric half leaves the first reset, but the echo falls within two ``clk_core`` cycles of that point, so at the specified clocks no access waits while the flag could be set.
    * - tile 7, reset value of a timing-shift copy
      - The copy reloads from ``cost_weight`` at the first clocked edge after reset, while ``chan_en`` is still low and clears every loop register, so the reset value is never used.
+
+Survivor 110
+------------
+
+The reasoning first recorded for survivor 110 (that no access could be
+waiting while the flag is set) was wrong: the access does not have to be
+waiting when the echo falls, only when the fresh request returns. The
+``core_reset`` run now gives a second compute reset of 2.5 ``clk_core``
+cycles that ends exactly on an AHB edge, 2 to 6 AHB cycles after a first one,
+with a write to ``TABLE_SET`` taken at the next edge. For every phase of the
+two clocks one of the gaps puts the second pulse after the first request has
+cleared and before its echo has, where only the pending flag holds the
+compute half in reset. The write must end with ERROR and leave ``TABLE_SET``
+unchanged. With the flag stuck at 0 the fabric half is never reset again and
+the write ends OKAY:
+
+.. code-block:: text
+
+   core_reset, mutant: gap 3: the write ends OKAY, then TABLE_SET reads df02061f   (BENCH FAIL)
+   signoff run signoff/dem_top.toml --only bench,coverage,mutants -j 2
+   PASS  bench        446 s
+   PASS  coverage     lines 521 of 521, branches 221 of 221
+   PASS  mutants      all 29 of 30 caught; control 90 % (at least 70), 18 of 20 caught
+
+The top's control draw then leaves survivors 93 and 98, and the all draw
+survivor 2.
 
 Not checked
 -----------
@@ -122,5 +146,4 @@ Not checked
 Gate-level simulation was not run with the new tests, so the slow part and
 the longer ``core_reset`` run have passed on RTL only. The weaknesses rest on
 reasoning, and the sign-off command's proof was undecided within its time for
-each of them. Mutant 110 might be caught in the slow part with two short
-compute resets, but that was not tried.
+each of them.
