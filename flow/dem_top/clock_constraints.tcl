@@ -12,3 +12,10 @@ set_false_path -from [get_ports {scan_en test_mode}]
 # missed hold by 9 ps at FF. The view is typical only. The flow repairs hold
 # into the SRAMs against 40 ps more uncertainty than sign-off's.
 set_clock_uncertainty -hold 48 [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "name == clk"]
+
+# The fabric clock's leaf trees are built without insertion-delay balancing,
+# so its gated registers sit about 120 ps after the ungated ones. Sign-off
+# counts the AHB inputs from the register nearest the mean at each corner,
+# and those inputs missed hold by 66 ps at SS where the flow saw them met.
+# The flow repairs them against an input 130 ps earlier.
+set_input_delay {*}[at_mean_arrival clk_ahb] -min -130 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]

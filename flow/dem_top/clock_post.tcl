@@ -62,7 +62,7 @@ foreach entry $::sram_clocks {
     $copy setLocation [expr { int($px) }] [expr { int($py) }]
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect [[$leaf_driver findITerm A] getNet]
-    set net [odb::dbNet_create $block clock_sram_$index]
+    set net [odb::dbNet_create $block clknet_clock_sram_$index]
     $net setSigType CLOCK
     [$copy findITerm Y] connect $net
     $pin connect $net

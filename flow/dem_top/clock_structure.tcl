@@ -38,7 +38,9 @@ proc output_net { inst } {
   return [[$inst findITerm Y] getNet]
 }
 
-# a buffer centred on x y, driving a net of its own name
+# a buffer centred on x y, driving a net named after it
+# The net takes a clknet_ prefix, because Verilog keeps nets and instances
+# in one name space.
 proc clock_buffer { name cell input x y } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -46,7 +48,7 @@ proc clock_buffer { name cell input x y } {
   $inst setLocation [expr { int($x - [$master getWidth] / 2) }] [expr { int($y - [$master getHeight] / 2) }]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block clknet_$name]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   lappend ::clock_structure $inst

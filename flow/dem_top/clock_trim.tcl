@@ -17,6 +17,18 @@ proc rise_arrival { pin } {
   return [get_property $pin arrival_max_rise]
 }
 
+# registers behind a clock gate whose enable is constant see no edge here
+proc clocked_arrivals { pins } {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [rise_arrival $pin]
+    if { [string is double -strict $arrival] && abs($arrival) < 1e5 } {
+      lappend arrivals $arrival
+    }
+  }
+  return $arrivals
+}
+
 proc tile_latency { } {
   foreach file $::env(SLOW_LIB_FILES) {
     if { ![string match *dem_tile* [file tail $file]] } {
@@ -109,7 +121,7 @@ set latency [tile_latency]
 set tile_pins {}
 foreach tile [tile_instances $block] {
   foreach iterm [$tile getITerms] {
-    if { [$iterm getNet] ne "NULL" && [string match clock_tile_* [[$iterm getNet] getName]] } {
+    if { [$iterm getNet] ne "NULL" && [string match clknet_clock_tile_* [[$iterm getNet] getName]] } {
       lappend tile_pins [get_pins "[$tile getName]/[[$iterm getMTerm] getName]"]
     }
   }
@@ -125,13 +137,25 @@ foreach pin $ports {
     lappend east_ports $pin
   }
 }
+set registers {}
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+  if { [regexp {^(SDF|DFF)} [get_property [$pin instance] ref_name]] } {
+    lappend registers $pin
+  }
+}
+set port_taps {}
+foreach inst [$block getInsts] {
+  if { [regexp {^clock_port_[a-z]+_[0-9]+$} [$inst getName]] } {
+    lappend port_taps $inst
+  }
+}
 set root [$block findInst clock_register_root]
 set stage_delay 28.0
 
 set settled 0
 for { set round 0 } { $round < 4 && !$settled } { incr round } {
   set target [expr { [mean [lmap pin $tile_pins { rise_arrival $pin }]] + $latency }]
-  set arrival [mean [lmap pin $ports { rise_arrival $pin }]]
+  set arrival [mean [clocked_arrivals $registers]]
   set west [mean [lmap pin $west_ports { rise_arrival $pin }]]
   set east [mean [lmap pin $east_ports { rise_arrival $pin }]]
   set stages [chain_length $root clock_delay]
@@ -140,7 +164,7 @@ for { set round 0 } { $round < 4 && !$settled } { incr round } {
   }
   set change [expr { round(($target - $arrival) / $stage_delay) }]
   set side_change [expr { round(($west - $east) / $stage_delay) }]
-  utl::info FLW 985 [format "port registers at %.1f ps (west %.1f, east %.1f), tile port registers at %.1f ps, %d stages of %.1f ps, change %d and %d" \
+  utl::info FLW 985 [format "registers at %.1f ps (port registers west %.1f, east %.1f), tile port registers at %.1f ps, %d stages of %.1f ps, change %d and %d" \
     $arrival $west $east $target $stages $stage_delay $change $side_change]
   if { $change == 0 && $side_change == 0 } {
     set settled 1
@@ -156,9 +180,34 @@ for { set round 0 } { $round < 4 && !$settled } { incr round } {
   global_connect
   estimate_parasitics -placement
 }
-hold_structure $block 1
 if { !$settled } {
   utl::warn FLW 987 "delay chains still moving after $round rounds"
+}
+
+# port taps
+# A port tap drives its registers' clock gate directly, while the other
+# registers sit below leaf trees, so the port registers came out about 85 ps
+# ahead of the mean of all registers, which the port budgets count from.
+# Each port tap is delayed by the same number of stages until they meet.
+set settled 0
+for { set round 0 } { $round < 4 && !$settled } { incr round } {
+  set mean_all [mean [clocked_arrivals $registers]]
+  set arrival [mean [lmap pin $ports { rise_arrival $pin }]]
+  set change [expr { round(($mean_all - $arrival) / $stage_delay) }]
+  utl::info FLW 988 [format "port registers at %.1f ps, all registers at %.1f ps, port taps change %d" $arrival $mean_all $change]
+  if { $change == 0 } {
+    set settled 1
+    continue
+  }
+  foreach tap $port_taps {
+    change_chain $block $tap [$tap getName]_delay $change
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+hold_structure $block 1
+if { !$settled } {
+  utl::warn FLW 989 "port tap delays still moving after $round rounds"
 }
 
 set arrivals [lmap pin $ports { rise_arrival $pin }]
