@@ -37,7 +37,11 @@ Clocks, resets and modes
      - AHB-Lite slave and its half of the clock-domain bridge
 
 The compute clock is eight times 122.88 MHz and comes from the DAC sample
-clock. The two clocks are asynchronous. Setup uncertainty is 30 ps and hold
+clock. The two clocks are asynchronous. Register and table traffic through
+the clock-domain bridge works at any ratio of the two clocks, and the
+testbench runs part of it with ``clk_core`` at 100 MHz. Resets are specified
+at the functional clocks only, because the bridge's reset handshake is timed
+for them (see Bridge reset). Setup uncertainty is 30 ps and hold
 uncertainty 8 ps in every mode. Timing is signed off at SS (0.63 V, 100 C)
 with 5% on-chip variation, and hold also at FF.
 
@@ -82,7 +86,19 @@ Bridge reset
   no reset, so the handshake always completes. A
   one-cycle reset in either domain therefore resets both halves for at least
   the round trip of the echo, and a long reset keeps the other half in reset
-  for its whole length.
+  for its whole length. Once a synchronized reset has been high for 7
+  ``clk_ahb`` cycles (fabric) or 21 ``clk_core`` cycles (compute), its request
+  is set and its pending flag cleared outright. The echo round trip takes at
+  most three cycles of the other clock and four of its own (19.1 ns on the
+  fabric side and 16.1 ns on the compute side at the functional clocks), so
+  with both clocks running every state has reached that value by then, and
+  the forcing only gives a four-state simulation a known handshake. The bound
+  needs a ``clk_core`` period no longer than the ``clk_ahb`` period and a
+  ``clk_ahb`` period at most 5.6 times the ``clk_core`` period, which is why
+  resets are specified at the functional clocks only. With ``clk_core`` at
+  18 ns the fabric request could clear on the previous echo and leave the
+  port waiting for good. At power-up each reset pin must be held low for at least 10
+  ``clk_ahb`` cycles with both clocks running.
 
 AHB accesses during a reset
   While the bridge is in reset, an access on the AHB port ends with an ERROR
@@ -94,7 +110,10 @@ AHB accesses during a reset
   risen but while the fabric reset is still being synchronized is answered
   with wait states and then ERROR, never with OKAY. ``ahb_hreadyout`` is high
   whenever no captured transfer waits, so it is high while ``rst_ahb_n`` is
-  low, when masters issue only IDLE transfers.
+  low, when masters issue only IDLE transfers. The slave state has no reset
+  either. After three cycles of the synchronized fabric reset in which no
+  transfer is taken, every state has ended in IDLE, and the state is then
+  forced to IDLE so that a four-state simulation leaves the reset with it.
 
 A table write that ends with ERROR because of either reset may already have
 been committed to the SRAM, since the commit is a single 64-bit write and the
@@ -445,14 +464,37 @@ each SRAM. The 3% static drop per rail is shared as 1% in the tile and 2% in
 the top, because the drops add. The supplies are fed from bumps at a 50 um
 pitch per rail, and each SRAM counts 3 mW.
 
-``clk_core`` enters on the east edge at mid-column. The top's tree is a
-trunk through the channel between tiles 3 and 4 to a spine in each strip,
-tapped at every tile row; the spines feed the tile clock pins, the feeders,
-drivers and SRAMs. The SRAM clock pins are connected after the tree is built,
-so that they sit on the register tree. The register that drives each tile's
-``clk_en`` is placed at that tile's clock tap. Inside the tile the root gate
-feeds the gated branch and the free branch runs beside it, and both are
-balanced to the port registers.
+``clk_core`` enters on the east edge at mid-column. The top's tree is built
+by script before the tree builder runs, and has two parts below a root
+buffer at the port. The tile tree is a trunk through the channel between
+tiles 3 and 4 to a spine in the west strip, split into a north and a south
+half with repeaters, ending in one tap beside each tile's clock pin, so that
+all eight tiles see the same arrival. The register tree starts behind a
+chain of delay buffers and has a spine in each strip, with a general tap
+and a port tap at every tile row and a tap for the north band. A port tap
+drives only the clock gate of that row's feeder or driver registers, so the
+432 port registers all sit behind paths of one shape. The tree builder then
+builds the leaf trees below the taps and the gated nets under them, without
+an insertion-delay target. After the tree, the delay chain is trimmed until
+the port registers' mean arrival meets the tile's port registers, taken as
+the tile's clock pin arrival plus the mean of the shortest and longest clock
+path of its slow view, and a second chain ahead of the nearer strip's head
+brings the two strips together. The channels have no rows, so the trunk
+crosses them without a buffer. Each SRAM clock pin is connected after the
+tree to a copy of the nearest register leaf buffer on the same net, so that
+its 25 fF pin does not slow that leaf's registers. The register that drives
+each tile's ``clk_en`` is placed beside that tile's clock tap. Inside the tile the root gate
+feeds the gated branch and the free branch runs beside it, and the tree
+builder balances both, with its delay buffers, to the port registers. Its
+clock wires are estimated on M5, which has about a third of the platform's
+default resistance. The builder places the root gate at the middle of its
+sinks, which gave a latency of 340 ps and a skew of 29 ps after the tree.
+Holding the root gate and a free-branch root at the clock pin was tried
+(run ``tile_clock_1``): every such variant was slower and more skewed (388 ps
+and 41 ps at best), because the gated branch then needs a long trunk behind
+the small clock gate and the free branch sets the latency, so the builder's
+own placement is kept. Once the tree is built, each chain is ordered again
+by clock arrival in steps of 5 ps, as at the top.
 
 Scan
 ~~~~
@@ -479,6 +521,21 @@ each side of the tile boundary, because every tile port meets a top register
 at the tile's clock tap. The top's own port budgets are the specification's:
 410 ps of input delay on the samples, 510 ps of output delay on the drives,
 and 1.8 ns each way on the AHB and scan ports.
+
+Timing is repaired after the clock tree with a setup margin of 5 ps and a
+hold margin of 15 ps. On the first routed tile (run ``tile_route_2``) the
+worst setup slack at SS was +16.1 ps after global placement, met with the
+margin after the tree, +5.2 ps at global route and -5.1 ps once routed and
+extracted, so detailed routing took 10.3 ps from the worst paths. These run
+from the registered weight shifts (``shift_b``) through the cost shifter
+into a comparator's ``lower_wins``. The weights are quasi-static, but a
+weight written while the channel runs takes effect at the next ranking
+after it reaches the tile, and a two-cycle path would let one ranking see a
+cost made of old and new weight bits. The path therefore stays a
+single-cycle path, and the miss is closed on the routed database by
+threshold swaps. The tile's setup margin after the
+tree follows from the measured loss: 10.3 ps to routing, with as much again
+in reserve for a different route, gives 20 ps.
 
 Latency
 -------
@@ -535,12 +592,39 @@ About 2,200 flops per tile: 31 cells of states, active and shadow tables (992),
 the loop's middle register, and the pipeline. ``COST_W`` is the one sizing
 parameter.
 
+Power
+-----
+
+The block's sustained power is 112.0 mW at TT (0.70 V, 25 C). Standard cells
+draw 99.98 mW of it (99.70 mW dynamic and 0.27 mW leakage), and each of the
+four SRAMs is counted at 3 mW. The SRAM share is an estimate, because the
+SRAM model is typical only and has no usable power data. The standard-cell
+figure comes from the testbench's sustained run on the routed netlists of
+both levels with their SPEF, over the vector case from its 64th sample to its
+last (2,936 ``clk_core`` cycles with all eight channels enabled). Glitches
+are not counted, because the simulation has no cell delays. In this window a
+tile draws 11.8 mW on average (9.1 to 13.4 mW by channel), and the top's own
+cells draw 5.6 mW. These figures are from run ``own_checks_1``.
+
+The tile's sign-off power check reports 3.7 mW, because it averages channel 0
+over the whole run from reset. The vector case fills less than a quarter of
+that run, and the register writes and table loads before it run with the
+tile's root clock gate closed, at 0.87 mW. Over the same window the two
+methods agree within 1%. The idle and partial ratios are taken on
+standard-cell power over the windows of the idle and partial runs.
+
 RTL freeze
 ----------
 
 The RTL is frozen with ``COST_W`` at 6. The bench reaches every line and
-branch of both levels, and the first routed layouts called for no change to
-the logic. A later change to the function is made as an ECO on the frozen
+branch of both levels. Two changes were made after the freeze, each called
+for by a run or a review and named in its commit and run record: the AHB
+slave's state keeps its binary code, because one-hot recoding hung the
+gate-level workload from an all-zero start (run ``top_route_1``), and the
+slave's state and the bridge's reset requests take a known value once a
+reset has been held long enough, so that a four-state simulation of the
+netlist leaves the reset with every control output known. Neither changes
+the behaviour at the ports. A later change to the function is made as an ECO on the frozen
 design: the RTL and flow scripts stay as they are, so that make rebuilds the
 frozen database, and the change is a script on that database with any RTL or
 test change as a patch.
