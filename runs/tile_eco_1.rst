@@ -52,8 +52,8 @@ Sign-off run
 ------------
 
 ``signoff run signoff/dem_tile.toml -j 4 --record`` on the ECO's layout, with
-the bench of the top as it stood at commit 41da6e9 and the reset changes of
-56d8b40:
+the bench and RTL of commit a4de8c2 (a first run at 41da6e9, before the test
+for the last mutant survivor, gave the same verdict and figures):
 
 .. code-block:: text
 
