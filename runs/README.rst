@@ -9,7 +9,11 @@ was not measured. Each run has a record beside this file, and so do the
 first mutant draw (``mutants_1``) and the project's own checks
 (``own_checks_1``). From ``tile_route_1`` on, WNS, TNS and hold are the
 sign-off run's, DRC counts the router's violations and the deck's judged
-markers, and area is the placed standard-cell area without fill and taps.
+markers, and area is the placed standard-cell area without fill and taps;
+a stage marked "(flow)" gives the flow's own figures instead, from global
+route or the final report. Hold buffers count those that the flow's repair
+added after the tree and at global route. The setup lost to routing is the
+worst slack at global route less the routed one, for the tile.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +27,8 @@ markers, and area is the placed standard-cell area without fill and taps.
      - Overflow
      - DRC
      - Area (um2)
+     - Hold buffers
+     - Setup lost to routing
    * - ``tile_synthesis``
      - tile
      - synthesis
@@ -32,6 +38,8 @@ markers, and area is the placed standard-cell area without fill and taps.
      - -
      - -
      - 3,128
+     - -
+     - -
    * - ``tile_place_1``
      - tile
      - placement, timing repair
@@ -41,12 +49,16 @@ markers, and area is the placed standard-cell area without fill and taps.
      - -
      - -
      - 3,577
+     - -
+     - -
    * - ``top_place_standin``
      - top
      - detailed placement
      - +138
      - 0
      - -10
+     - -
+     - -
      - -
      - -
      - -
@@ -59,6 +71,8 @@ markers, and area is the placed standard-cell area without fill and taps.
      - -
      - -
      - 3,462
+     - -
+     - -
    * - ``top_place_1``
      - top
      - detailed placement
@@ -68,6 +82,8 @@ markers, and area is the placed standard-cell area without fill and taps.
      - -
      - -
      - 1,352
+     - -
+     - -
    * - ``tile_route_1``
      - tile
      - GDS, sign-off run
@@ -77,6 +93,8 @@ markers, and area is the placed standard-cell area without fill and taps.
      - 0
      - 0
      - 3,590
+     - -
+     - -
    * - ``tile_route_2``
      - tile
      - GDS, sign-off run
@@ -86,6 +104,8 @@ markers, and area is the placed standard-cell area without fill and taps.
      - 0
      - 0
      - 3,602
+     - 2,170
+     - 10.3
    * - ``top_route_1``
      - top
      - GDS, sign-off run
@@ -95,3 +115,60 @@ markers, and area is the placed standard-cell area without fill and taps.
      - 0
      - 0
      - 1,820
+     - 3,444
+     - -
+   * - ``tile_eco_1``
+     - tile
+     - ECO, GDS, sign-off PASS
+     - +6.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 3,602
+     - 2,170
+     - -
+   * - ``tile_clock_1``
+     - tile
+     - global route (flow)
+     - +5.1
+     - 0
+     - +15.1
+     - 0
+     - -
+     - -
+     - 1,546
+     - -
+   * - ``top_route_2``
+     - top
+     - GDS, part of sign-off
+     - +90.7
+     - 0
+     - -34.1
+     - 0
+     - 0
+     - 1,557
+     - 1,031
+     - -
+   * - ``tile_route_3``
+     - tile
+     - GDS, ECO, sign-off run
+     - +8.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 3,558
+     - 1,553
+     - 11.4
+   * - ``top_route_3``
+     - top
+     - GDS, ECO, sign-off run
+     - +51.9
+     - 0
+     - -3.8
+     - 0
+     - 0
+     - 1,602
+     - 1,626
+     - -

@@ -1,5 +1,5 @@
 Tile ECO 1: threshold swaps with equal pins on the routed tile
-=============================================================
+==============================================================
 
 The routed tile of ``tile_route_2`` missed setup at SS by 5.1 ps on four
 comparator endpoints. The first ECO closed it with threshold swaps but left

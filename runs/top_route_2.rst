@@ -1,5 +1,5 @@
 Top route 2: frozen RTL, final tile views and the scripted clock structure
-=========================================================================
+==========================================================================
 
 The top was rebuilt from synthesis at commit 41da6e9 plus the clock
 structure of 8116de0 (then uncommitted), with the views of the final tile
