@@ -244,58 +244,58 @@ against the targets. Each finding names the run or test that answers it.
      - high
      - The top is rebuilt from the frozen RTL and the final tile's views.
      - runs ``top_route_2`` and ``top_route_3``, sign-off with ``--record``
-     - STATE29
+     - open: rebuilt and recorded, sign-off fails on hold only (row 34)
    * - 30
      - Tile setup misses by 5.1 ps at SS from the weight shifts (``shift_b``) through the cost shifter into ``lower_wins``; placement had +16.1 ps and global route +5.2 ps, with a repair margin of 5 ps.
      - high
      - The path stays single-cycle, because a weight may change while the channel runs. The routed tile is closed by threshold swaps, and the tile's setup margin after the tree is 20 ps, from the measured 10.3 ps loss to routing (specification, Timing budget).
      - runs ``tile_eco_1`` and ``tile_route_3``
-     - STATE30
+     - passed (tile sign-off PASS); the 20 ps margin met setup without swaps in ``tile_route_3``
    * - 31
      - The ECO's threshold swaps opened 32 nets on M1, and its detailed route over the whole die ran over 20 minutes.
      - high
      - Swaps only between masters whose pins and obstructions are equal, listed from the kit's LEFs by ``flow/lib/equal_masters.tcl``, with no routing. The opens came from the incremental global route, which dropped the swapped cells' wires, not from pin shapes. Hold buffers still need a route over the whole die (pin access alone took 11.5 minutes), so they run only with a margin.
      - run ``tile_eco_1``
-     - STATE31
+     - swaps passed; a bounded route for hold buffers is open
    * - 32
      - The top's clock is the tree builder's: latency 718 ps, skew 177 ps, 18 of 432 port registers 60.7 ps from the mean (at most 50.9), 4 flops at 100 ps clock slew at TT (at most 60).
      - high
      - Trunk, spines, taps at every tile row and port taps built by script, leaf trees by the builder below the taps, delay chains trimmed to the tiles' port registers (specification, Floorplan and clocking).
      - runs ``top_route_2`` and ``top_route_3``, sign-off clocks
-     - STATE32
+     - passed (sign-off clocks)
    * - 33
      - The tile's clock is the stock tree with only a wire setting.
      - medium
      - Own placement of the root gate and free-branch root at the pin and own buffer and cluster settings were tried and were all slower and more skewed, so the builder's placement is kept, with the reason in the specification.
      - run ``tile_clock_1``
-     - STATE33
+     - closed, builder's placement kept
    * - 34
      - Hold misses at FF and in shift (-8.9 ps at 37 SRAM write-data pins, -24.1 ps from ``scan_in[32]``), and 1,915 hold buffers in each tile, 3,444 at the top.
      - high
      - The flow repairs hold into the SRAMs with 40 ps more uncertainty and at the chain heads against an input 100 ps earlier than sign-off's; the tile's chains are ordered by clock arrival after the tree.
      - runs ``top_route_2``, ``top_route_3``, ``tile_clock_1`` and ``tile_route_3``
-     - STATE34
+     - open: top hold -4.3 ps at 25 sample inputs and -2.8 ps in shift; hold buffers 3,444 to 1,626 at the top and 2,170 to 1,553 in the tile
    * - 35
      - 792 n-wells in the top's GDS reach no tap, while the tile alone passes.
      - medium
      - The well check knows taps only by the masters of the top's own database, and the tile's taps are the LVT flavour. The top now uses the same tap master.
      - runs ``top_route_2`` and ``top_route_3``, sign-off lvs
-     - STATE35
+     - passed
    * - 36
      - The AHB slave's state and the bridge's reset requests and pending flags stay unknown in a four-state simulation of the netlist.
      - high
      - After a reset held long enough for every state to settle (three quiet cycles for the slave, 7 ``clk_ahb`` or 21 ``clk_core`` cycles for the bridge), the state is forced to the value it has then reached anyway. The four-state simulation runs on the final netlists in ``make own-checks``.
      - four-state simulation on RTL and netlist; bench run ``ahb_reset``; review of the change
-     - STATE36
+     - passed on RTL and netlists; the review showed the handshake bound holds only near the functional clock ratio, which the specification now states
    * - 37
      - Sign-off gives 3.70 mW per tile, the power script 11.8 mW.
      - medium
-     - STATE37FIX
-     - STATE37COV
-     - STATE37
+     - Sign-off averages channel 0 over the whole run from reset, the script takes the vector case; over one window they agree within 1%. The specification gives the sustained figure, its corner and window.
+     - run ``own_checks_2``
+     - closed
    * - 38
      - Seven mutants survive as unobservable at the ports, one of them (the bridge ready term) observable at another clock ratio.
      - medium
-     - STATE38FIX
+     - Tests for the bridge ready term and the loader's pending load (``clk_core`` at 100 MHz), the first link node's gate and the compute half's pending reset flag; the four that no stimulus can tell apart are listed as weaknesses with their reasons.
      - run ``mutants_2``
-     - STATE38
+     - passed (top 29 of 30 and 18 of 20, tile 29 of 30 and 20 of 20)

@@ -16,10 +16,10 @@ description.
 Outline and pins
 ----------------
 
-The figures are read from the current layouts, the top's of run
-``top_route_1`` and the tile's of run ``tile_route_2``. The top was built with
-the views of ``tile_route_1``, whose outline, pins and supply straps equal the
-final tile's. Coordinates are in um from the lower left corner. Pins are
+The figures are read from the layouts of the first pass, the top's of run
+``top_route_1`` and the tile's of run ``tile_route_2``. The outline, pins and
+supply straps of both levels are unchanged in ``top_route_3`` and
+``tile_eco_1``. Coordinates are in um from the lower left corner. Pins are
 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5, whose track pitch is
 0.048 um.
 
@@ -118,21 +118,20 @@ reset is held, because each reset acts through a synchronizer. In shift the
 two clocks can come from separate sources, since every chain stays in one
 domain.
 
-Figures from the run named; later runs are recorded in runs/. The top's tree
-in ``top_route_1`` is the tree builder's, not the designed trunk and spines.
-It is being rebuilt, and the top's figures will be updated.
+Figures from the run named; later runs are recorded in runs/.
 
 ============================================  ================  ===============
-Figure at SS                                  ``tile_route_2``  ``top_route_1``
+Figure at SS                                  ``tile_eco_1``    ``top_route_3``
 ============================================  ================  ===============
-mean ``clk_core`` arrival at the registers    330 ps            718 ps
-``clk_core`` skew                             29 ps             177 ps
-port registers from the mean (func)           18 ps             60.7 ps
+mean ``clk_core`` arrival at the registers    330 ps            579 ps
+port registers from the mean (func)           18.2 ps           41.7 ps
+clock slew at TT, worst                       24.4 ps           48.5 ps
 ============================================  ================  ===============
 
-In the top, 18 of 432 port registers were over the limit of 50.9 ps. The
-tile's views give 295 to 339 ps of insertion delay at SS (``top_route_1``).
-The run records give no insertion delay for ``clk_ahb``.
+The top's tree is the scripted trunk, spines and taps described in the
+specification (Floorplan and clocking). The mean ``clk_ahb`` arrival at the
+top's registers is 151 ps at SS (``top_route_3``).
+
 
 Resets
 ------
@@ -206,7 +205,7 @@ static drop is at most 3% on each rail, shared as 1% in the tile and 2% in
 the top because the drops add. The analysis holds each rail at the supply
 along its M9 pins, so the drop from the bumps to those pins is in neither
 share. Each SRAM is counted at 3 mW. The tile's drop was 0.43%
-(``tile_route_2``), and the top's has not been measured (see Open items).
+(``tile_eco_1``) and the top's 0.54% (``top_route_3``).
 
 Scan
 ----
@@ -243,30 +242,16 @@ Open items
 ----------
 
 The design is not signed off. The misses below are those in
-``signoff/pending``, which is the current list. The top's figures are from
-``top_route_1``, the tile's from ``tile_route_2`` and flat timing from
-``own_checks_1``.
+``signoff/pending``, which is the current list, from runs ``top_route_3``
+and ``own_checks_2``. The tile passes sign-off (``tile_eco_1``).
 
 ================  ===========================================================
 Check             Miss
 ================  ===========================================================
-top power, IR     Not measured, because the sustained workload hangs on the
-                  top's netlist from an all-zero start. The RTL fix came
-                  after the layout.
-top wells         792 n-wells reach no tap in the top's GDS, the first at
-                  (85.2, 353.7) over tile 3. The cause is not yet found.
-top parasitics    24 scan port buffer nets lack parasitics. The renaming that
-                  fixes it came after the layout.
-top hold          -24.1 ps in shift at SS (``scan_in[32]`` to a loader flop)
-                  and -8.9 ps in func at FF (37 SRAM write-data pins).
-top clocks        Port registers up to 60.7 ps from the mean (limit 50.9 ps),
-                  and 100 ps of clock slew at TT on 4 flops (limit 60 ps).
-top slew          6 pins over 0.32 ns at SS, the worst 0.342 ns.
-top levels        The tile's sign-off is not a pass, and the top was built
-                  from the first routed tile's views.
-top record        No recorded sign-off run of the top yet.
-tile setup        -5.1 ps at SS in func on 4 of 4,716 comparator endpoints,
-                  TNS -12.9 ps. The ECO that reaches +5.1 ps is not routed.
-flat timing       FLAT FAIL on the tile's setup miss (eight copies, TNS
-                  -101.1 ps) and the -8.9 ps hold at the SRAM write data.
+top hold          -4.3 ps at TT and -3.8 ps at FF on 25 sample-input
+                  endpoints, and -2.8 ps in shift at FF on one register
+                  pair between the strips.
+flat timing       Hold -9.3 ps at FF from the top's ``swap_arm_row``
+                  registers into the tiles, where the tile's views are
+                  optimistic.
 ================  ===========================================================

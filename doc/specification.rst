@@ -595,16 +595,56 @@ parameter.
 Power
 -----
 
-The block's sustained power is 112.0 mW at TT (0.70 V, 25 C). Standard cells
-draw 99.98 mW of it (99.70 mW dynamic and 0.27 mW leakage), and each of the
+The block's sustained power is 109.9 mW at TT (0.70 V, 25 C). Standard cells
+draw 97.85 mW of it (97.58 mW dynamic and 0.27 mW leakage), and each of the
 four SRAMs is counted at 3 mW. The SRAM share is an estimate, because the
 SRAM model is typical only and has no usable power data. The standard-cell
 figure comes from the testbench's sustained run on the routed netlists of
 both levels with their SPEF, over the vector case from its 64th sample to its
 last (2,936 ``clk_core`` cycles with all eight channels enabled). Glitches
 are not counted, because the simulation has no cell delays. In this window a
-tile draws 11.8 mW on average (9.1 to 13.4 mW by channel), and the top's own
-cells draw 5.6 mW. These figures are from run ``own_checks_1``.
+tile draws 11.7 mW on average (9.1 to 13.3 mW by channel), and the top's own
+cells draw 3.9 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window (cycles)
+     - Dynamic (mW)
+     - Leakage (mW)
+     - Standard cells (mW)
+     - SRAMs (mW, estimate)
+     - Total (mW)
+     - Of sustained
+   * - sustained
+     - 2,936
+     - 97.58
+     - 0.27
+     - 97.85
+     - 12.0
+     - 109.85
+     - 100%
+   * - partial (channels 0 to 3)
+     - 1,936
+     - 48.51
+     - 0.32
+     - 48.83
+     - 12.0
+     - 60.83
+     - 49.9%
+   * - idle (all channels disabled)
+     - 936
+     - 6.51
+     - 0.37
+     - 6.87
+     - 12.0
+     - 18.87
+     - 7.0%
+
+The ratios are on standard-cell power: 7.0% at idle (at most 15%) and 49.9%
+with four channels (at most 58%). These figures are from run
+``own_checks_2``, on the layouts of ``tile_eco_1`` and ``top_route_3``.
 
 The tile's sign-off power check reports 3.7 mW, because it averages channel 0
 over the whole run from reset. The vector case fills less than a quarter of
