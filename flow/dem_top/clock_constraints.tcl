@@ -13,6 +13,16 @@ set_false_path -from [get_ports {scan_en test_mode}]
 # into the SRAMs against 40 ps more uncertainty than sign-off's.
 set_clock_uncertainty -hold 48 [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "name == clk"]
 
+# The tile's timing views carry no on-chip variation and see an ideal clock
+# edge at the clock pin, because write_timing_model leaves out the timing
+# derates and the views are written at zero input slew. Timed alone at FF,
+# the hold requirement at swap_arm is 12.4 ps larger with the derates and
+# 4.3 ps larger with an 18 ps edge at the clock pin, as the top drives it, and
+# flat timing found the top's swap_arm_row paths into the tiles 9.3 ps short
+# where the views saw them met. The flow repairs hold into the tiles against
+# 17 ps more uncertainty than sign-off's.
+set_clock_uncertainty -hold 25 [get_pins -of_objects [get_cells -filter "ref_name == dem_tile" *] -filter "name == clk_core"]
+
 # The fabric clock's leaf trees are built without insertion-delay balancing,
 # so its gated registers sit about 120 ps after the ungated ones. Sign-off
 # counts the AHB inputs from the register nearest the mean at each corner,
