@@ -189,8 +189,14 @@ tile_view_files = $(tile_views)/dem_tile.lef $(addprefix $(tile_views)/dem_tile_
 orfs += TILE_VIEWS=$(tile_views)
 $(stamps)/synth: $(tile_view_files)
 # The tile's layout is merged into the top's GDS, which is written again
-# when it changes.
-$(stamps)/final $(stamps)/eco: $(tile_views)/6_final.gds
+# when it changes. The merge reads a copy whose kit cells are empty and whose
+# vias carry the tile's name, so that no cell gets its shapes twice.
+tile_merge_gds = $(objects)/dem_tile_merge.gds
+orfs += TILE_MERGE_GDS=$(tile_merge_gds)
+$(tile_merge_gds): $(tile_views)/6_final.gds flow/lib/macro_gds.py
+	mkdir -p $(@D)
+	$${PYTHON_EXE:-python3} flow/lib/macro_gds.py $< $@ --kit $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*.gds)
+$(stamps)/final $(stamps)/eco: $(tile_merge_gds)
 
 ifeq ($(tile_views),$(tile_build))
 $(tile_view_files) &: FORCE

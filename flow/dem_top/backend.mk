@@ -21,7 +21,7 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layer_rc.tcl
 
 # layout
 # The tiles' own layout is merged in; the SRAMs have only an abstract.
-export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
+export ADDITIONAL_GDS = $(TILE_MERGE_GDS)
 export GDS_ALLOW_EMPTY = fakeram_256x64
 
 # the flow's own additions to the constraints, read again after the tree

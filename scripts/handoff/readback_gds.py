@@ -95,8 +95,12 @@ if arguments.tile_gds:
             if not (ours_region ^ theirs_region).is_empty():
                 differing.append(layer)
 
+        # The top's merge gives the tile's own vias the tile's name as a
+        # prefix, so that they stay apart from the top's vias of that name.
         def placements(source, cell):
-            return sorted(f"{source.cell(instance.cell_index).name} {instance.trans}" for instance in cell.each_inst())
+            names = [source.cell(instance.cell_index).name for instance in cell.each_inst()]
+            names = [name[len("dem_tile_"):] if source is layout and name.startswith("dem_tile_") else name for name in names]
+            return sorted(f"{name} {instance.trans}" for name, instance in zip(names, cell.each_inst()))
 
         if differing:
             failures.append(f"dem_tile's own shapes differ from {arguments.tile_gds} on layers {differing}")
