@@ -268,20 +268,33 @@ xcheck:
 
 # sign-off
 # Rebuilds both levels from this checkout to their final layouts, runs the
-# command on each, then the project's own checks. Every part runs, and the
-# target fails if any part failed.
+# command on each, then the project's own checks. Every part runs that can,
+# and the target fails if any part failed. The tile's run goes beside the
+# top's layout, and the own checks beside the top's run, within the machine's
+# 15 threads: 8 for a layout, 4 for the tile's run, 6 for the top's and two
+# own checks at a time.
 signoff_cores ?= 8
 
-.PHONY: signoff own-checks scan-shift flat-timing power-ratio final-checks xcheck-netlist
+.PHONY: signoff signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-own
+.PHONY: own-checks scan-shift flat-timing power-ratio final-checks xcheck-netlist
 
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory BLOCK=dem_tile NUM_CORES=$(signoff_cores) eco abstract || status=1; \
-	signoff run signoff/dem_tile.toml -j $(signoff_cores) || status=1; \
-	$(MAKE) --no-print-directory BLOCK=dem_top NUM_CORES=$(signoff_cores) eco || status=1; \
-	signoff run signoff/dem_top.toml -j $(signoff_cores) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 4 signoff-tile signoff-top signoff-own
+
+signoff-tile-layout:
+	$(MAKE) --no-print-directory -j 1 BLOCK=dem_tile NUM_CORES=$(signoff_cores) eco abstract
+
+signoff-tile: signoff-tile-layout
+	signoff run signoff/dem_tile.toml -j 4
+
+signoff-top-layout: signoff-tile-layout
+	$(MAKE) --no-print-directory -j 1 BLOCK=dem_top NUM_CORES=$(signoff_cores) eco
+
+signoff-top: signoff-top-layout
+	signoff run signoff/dem_top.toml -j 6
+
+signoff-own: signoff-top-layout
+	$(MAKE) --no-print-directory -k -j 2 own-checks
 
 own-checks: scan-shift flat-timing power-ratio final-checks xcheck xcheck-netlist
 
