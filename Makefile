@@ -271,9 +271,12 @@ xcheck:
 # command on each, then the project's own checks. Every part runs that can,
 # and the target fails if any part failed. The tile's run goes beside the
 # top's layout, and the own checks beside the top's run, within the machine's
-# 15 threads: 8 for a layout, 4 for the tile's run, 6 for the top's and two
-# own checks at a time.
-signoff_cores ?= 8
+# 15 threads: 5 and 8 for the layouts, 4 for the tile's run, 6 for the top's
+# and two own checks at a time. The layouts are built with the thread counts
+# that built the recorded ones, since a run repeats exactly only at the same
+# count.
+tile_cores ?= 5
+top_cores ?= 8
 
 .PHONY: signoff signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-own
 .PHONY: own-checks scan-shift flat-timing power-ratio final-checks xcheck-netlist
@@ -282,13 +285,13 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 4 signoff-tile signoff-top signoff-own
 
 signoff-tile-layout:
-	$(MAKE) --no-print-directory -j 1 BLOCK=dem_tile NUM_CORES=$(signoff_cores) eco abstract
+	$(MAKE) --no-print-directory -j 1 BLOCK=dem_tile NUM_CORES=$(tile_cores) eco abstract
 
 signoff-tile: signoff-tile-layout
 	signoff run signoff/dem_tile.toml -j 4
 
 signoff-top-layout: signoff-tile-layout
-	$(MAKE) --no-print-directory -j 1 BLOCK=dem_top NUM_CORES=$(signoff_cores) eco
+	$(MAKE) --no-print-directory -j 1 BLOCK=dem_top NUM_CORES=$(top_cores) eco
 
 signoff-top: signoff-top-layout
 	signoff run signoff/dem_top.toml -j 6

@@ -24,8 +24,29 @@ set_clock_uncertainty -hold 48 [get_pins -of_objects [get_cells -filter "ref_nam
 set_clock_uncertainty -hold 25 [get_pins -of_objects [get_cells -filter "ref_name == dem_tile" *] -filter "name == clk_core"]
 
 # The fabric clock's leaf trees are built without insertion-delay balancing,
-# so its gated registers sit about 120 ps after the ungated ones. Sign-off
-# counts the AHB inputs from the register nearest the mean at each corner,
-# and those inputs missed hold by 66 ps at SS where the flow saw them met.
-# The flow repairs them against an input 130 ps earlier.
-set_input_delay {*}[at_mean_arrival clk_ahb] -min -130 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+# so its gated registers sit about 120 ps after the ungated ones, and which
+# register sits nearest the mean arrival depends on the placement. Sign-off
+# counts the AHB inputs from that register at each corner: in top_route_2
+# they missed hold by 66 ps at SS where the flow saw them met, and a fixed
+# offset of 130 ps, which served top_route_3, was 90 ps short of the next
+# placement's spread. The flow counts them from the earliest register of the
+# fabric clock instead, which no register that sign-off picks precedes. (A
+# second tree call for clk_ahb alone, with its gates balanced, stops with
+# CTS-0065 in the same session.)
+lassign [::clock_arrival::measure clk_ahb] ahb_clock ahb_pins ahb_means
+set earliest ""
+dict for {pin corners} $ahb_pins {
+  set offset 0.0
+  dict for {corner time} $corners {
+    set offset [expr { $offset + $time - [dict get $ahb_means $corner] }]
+  }
+  if { $earliest eq "" || $offset < $earliest_offset } {
+    set earliest $pin
+    set earliest_offset $offset
+  }
+}
+if { $earliest eq "" } {
+  utl::error FLW 944 "no register of clk_ahb has a propagated clock arrival"
+}
+utl::info FLW 947 "AHB inputs counted from [get_full_name $earliest], the earliest register of clk_ahb"
+set_input_delay -clock clk_ahb -reference_pin $earliest -min 0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]

@@ -139,6 +139,42 @@ foreach tile $tiles {
   incr index
 }
 
+# clock gates at their registers
+# The placer weighs a gate's output net like any other, so a gate can settle
+# by the register that drives its enable, far from the registers it clocks:
+# one run placed channel 7's driver gate in the west strip, 120 um from its
+# registers in the east one, where the nearest port tap made its registers
+# and the feeder's 150 ps late. Every gate on clk_core more than 20 um from
+# the middle of its registers is moved there; the tree step legalizes it.
+foreach iterm [$root_net getITerms] {
+  set gate [$iterm getInst]
+  if { ![string match ICG* [[$gate getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK" } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$sink getInst] ne $gate } {
+      lassign [[$sink getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  set middle_x [expr { $sum_x / $count }]
+  set middle_y [expr { $sum_y / $count }]
+  set distance [expr { (abs($x - $middle_x) + abs($y - $middle_y)) / double($micron) }]
+  if { $distance > 20 } {
+    $gate setLocation $middle_x $middle_y
+    utl::info FLW 943 "[$gate getName] moved [format %.1f $distance] um to the middle of its $count registers"
+  }
+}
+
 # port sinks
 # the clock pin on clk_core behind each port register, which is the pin of
 # its clock gate or its own
