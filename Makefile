@@ -365,6 +365,15 @@ handoff-level:
 	  tclsh scripts/handoff/supply_pins.tcl $(final_results)/$(BLOCK).lef $(final_results)/$(BLOCK)_$$corner.lib \
 	    $(handoff_dir)/$(BLOCK)_$$corner.lib || exit 1; \
 	done
+	# The views' check arcs take the on-chip variation that write_timing_model
+	# leaves out, timed with the constraints that the views were written with.
+	mkdir -p $(objects)
+	sed '/^set_driving_cell/d' constraints/$(BLOCK)_func.sdc > $(objects)/view_ocv.sdc
+	for corner in slow typ fast; do \
+	  $(orfs) CORNERS=$$corner $(handoff_abstract_vars) run RUN_SCRIPT=$(CURDIR)/scripts/handoff/view_ocv.tcl RUN_LOG_NAME_STEM=handoff_ocv_$$corner \
+	    OCV_ODB=$(final_results)/6_final.odb OCV_SDC=$(objects)/view_ocv.sdc OCV_OUT=$(objects)/view_ocv_$$corner.txt || exit 1; \
+	  python3 scripts/handoff/view_ocv.py $(objects)/view_ocv_$$corner.txt $(handoff_dir)/$(BLOCK)_$$corner.lib || exit 1; \
+	done
 	scripts/handoff/manifest.sh $(BLOCK) $(build) $(handoff_dir)
 
 handoff-readback:

@@ -73,3 +73,29 @@ Every check of the design passed, with setup +8.8 ps and hold +10.6 ps. The
 record check failed only because ``runs/signoff.csv`` has no row for the
 copied configuration's name, which was not written with ``--record``. The
 tile of the next top is this one, built by the committed flow.
+
+Recorded sign-off run
+---------------------
+
+The layout was then taken into ``build/dem_tile`` unchanged (every stage's
+stamp matched the checkout of commit 8110b8d, so nothing was rebuilt) and
+signed off with ``signoff run signoff/dem_tile.toml -j 4 --record`` at a
+lower priority beside the top's placement, 35 minutes:
+
+.. code-block:: text
+
+   PASS  clocks       port_skew/func/SS/clk_core: 0.016473 ns (at most 0.050863), arm$_SDFF_PP0_/CLK at 0.347, mean 0.3305; 0 of 173 port registers over
+                      slew/func/TT: 23.758 ps (at most 60); 0 of 2352 pins over
+   PASS  slack        setup/func/SS: 0.008767 ns, u_table_banks.rise[240]$_SDFF_PP0_/QN to ...g_row[30].g_pair[1].lower_wins$_SDFF_PP0_/D
+                      hold/func/FF: 0.01064 ns
+   PASS  ir           drop/VDD 0.42571 % (at most 1), 2.98 mV at delaybuf_13_clk_core (1.458, 27.54)
+   PASS  power        total 3.703 mW on the run test=sustained, mode func, corner TT
+   PASS  drc          0 judged markers (36 of 72 windows), 0 router violations, 0 opens
+   PASS  mutants      all 96.667 % (29 of 30), control 100 % (20 of 20); survivor 7 as in mutants_2
+   PASS  coverage     lines 100 % (137 of 137), branches 100 % (63 of 63)
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dem_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Clock latency 330.5 ps at SS, skew 29.7 ps; setup +8.8 ps at SS and hold
++10.6 ps at FF (+19.3 ps at TT, +32.3 ps at SS). ``runs/signoff.csv`` holds
+this run's figures for ``dem_tile``; they replace those of ``tile_eco_1``.

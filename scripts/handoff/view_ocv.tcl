@@ -1,0 +1,97 @@
+# On-chip variation in the hand-off timing views.
+#
+# write_timing_model leaves the timing derates out: timed alone at FF, the
+# tile's hold requirement at swap_arm was 12.4 ps larger with the 5% derates
+# than in its view. This script times each input from the block's clock pin,
+# with the derates of the functional constraints and without them, and
+# writes the difference of each port's worst setup and hold slack, for a
+# rising and a falling input, as the amount that the view's check arcs at
+# that corner must grow. The delay arcs are left as they are: an integrator
+# derates them like any cell's.
+#
+# Run through the flow's 'run' target with one corner loaded:
+#   OCV_ODB final database, OCV_SDC functional constraints, OCV_OUT table
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(OCV_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef [file rootname $::env(OCV_ODB)].spef
+set ::clock_tree_built 1
+read_sdc $::env(OCV_SDC)
+set_propagated_clock [all_clocks]
+
+# Each input is counted from its clock's edge at the block's pin, as the
+# view counts it, in place of the budget's reference register.
+if { ![info exists ::clock_arrival::referenced] } {
+  utl::error FLW 990 "the constraints hold no input delay with a reference register"
+}
+set inputs {}
+dict for {pin clocks} $::clock_arrival::referenced {
+  set port [sta::get_full_name $pin]
+  foreach key [dict keys $clocks] {
+    lassign [split $key ,] clock edge
+    if { $edge ne "rise" } {
+      utl::error FLW 991 "$port is counted from a falling edge of $clock"
+    }
+    set_input_delay -clock $clock 0 -min [get_ports $port]
+    set_input_delay -clock $clock 0 -max [get_ports $port]
+    lappend inputs $port
+  }
+}
+set inputs [lsort -unique $inputs]
+if { [llength $inputs] == 0 } {
+  utl::error FLW 992 "no input to time"
+}
+
+proc worst_slacks { inputs } {
+  set found [dict create]
+  foreach port $inputs {
+    foreach edge {rise fall} {
+      foreach {check side} {hold min setup max} {
+        set paths [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side]
+        if { [llength $paths] == 0 } {
+          continue
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        if { ![string is double -strict $slack] || abs($slack) > 1e6 } {
+          continue
+        }
+        dict set found "$port $edge $check" $slack
+      }
+    }
+  }
+  return $found
+}
+
+set derated [worst_slacks $inputs]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+foreach cell [get_lib_cells -quiet */fakeram_256x64] {
+  set_timing_derate -early 1.0 -cell_delay $cell
+  set_timing_derate -late 1.0 -cell_delay $cell
+}
+set plain [worst_slacks $inputs]
+
+set file [open $::env(OCV_OUT) w]
+puts $file "# written by scripts/handoff/view_ocv.tcl: port, input edge, check, growth of the view's constraint in ps, slack with and without the derates in ps"
+set counted 0
+dict for {key slack} $derated {
+  if { ![dict exists $plain $key] } {
+    utl::error FLW 993 "$key is timed with the derates only"
+  }
+  set growth [expr { [dict get $plain $key] - $slack }]
+  if { $growth < -0.05 } {
+    utl::error FLW 994 "the derates make $key [format %.2f [expr { -$growth }]] ps easier"
+  }
+  puts $file [format "%s %.4f %.4f %.4f" $key [expr { max(0.0, $growth) }] $slack [dict get $plain $key]]
+  incr counted
+}
+close $file
+if { $counted == 0 } {
+  utl::error FLW 995 "no input reaches a register"
+}
+utl::info FLW 996 "$counted checks of [llength $inputs] inputs measured with and without the derates at $::env(CORNERS)"
