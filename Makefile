@@ -277,6 +277,8 @@ xcheck:
 # count.
 tile_cores ?= 5
 top_cores ?= 8
+# signoff_flags=--record writes each level's figures into runs/signoff.csv
+signoff_flags ?=
 
 .PHONY: signoff signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-own
 .PHONY: own-checks scan-shift flat-timing power-ratio final-checks xcheck-netlist
@@ -288,13 +290,13 @@ signoff-tile-layout:
 	$(MAKE) --no-print-directory -j 1 BLOCK=dem_tile NUM_CORES=$(tile_cores) eco abstract
 
 signoff-tile: signoff-tile-layout
-	signoff run signoff/dem_tile.toml -j 4
+	signoff run signoff/dem_tile.toml -j 4 $(signoff_flags)
 
 signoff-top-layout: signoff-tile-layout
 	$(MAKE) --no-print-directory -j 1 BLOCK=dem_top NUM_CORES=$(top_cores) eco
 
 signoff-top: signoff-top-layout
-	signoff run signoff/dem_top.toml -j 6
+	signoff run signoff/dem_top.toml -j 6 $(signoff_flags)
 
 signoff-own: signoff-top-layout
 	$(MAKE) --no-print-directory -k -j 2 own-checks

@@ -227,6 +227,23 @@ Chains     Clock         Flops                               Length
 37         ``clk_ahb``   the top's fabric domain             102
 =========  ============  ==================================  =============
 
+Hand-off views
+--------------
+
+``make handoff`` writes, for each level, the GDS (the top's with the tiles'
+layout merged), the LEF abstract, Liberty at SS, TT and FF with VDD and VSS
+as supply pins, the netlist with and without supply pins, the SPEF and the
+SDC of each mode, with a manifest that names the commit and the database.
+The Liberty views come from OpenROAD's ``write_timing_model``, which leaves
+the timing derates out and times the block from an ideal edge at its clock
+pin. In the hand-off views the setup and hold arcs are grown by the 5%
+on-chip variation of the functional constraints, measured at each corner
+with and without the derates (the tile's grow by up to 25.8 ps at SS and
+15.0 ps at FF). The delay arcs are nominal, and a chip's own derates apply
+to them as to any cell. The clock pin's edge is still ideal in the views: at
+FF an 18 ps edge at the tile's pin raised a hold requirement by another
+4.3 ps, so hold into the block needs that much margin beyond the view.
+
 Table SRAM model
 ----------------
 

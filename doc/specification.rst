@@ -483,7 +483,13 @@ brings the two strips together. The channels have no rows, so the trunk
 crosses them without a buffer. Each SRAM clock pin is connected after the
 tree to a copy of the nearest register leaf buffer on the same net, so that
 its 25 fF pin does not slow that leaf's registers. The register that drives
-each tile's ``clk_en`` is placed beside that tile's clock tap. Inside the tile the root gate
+each tile's ``clk_en`` is placed beside that tile's clock tap. Before the
+taps are hung, every clock gate on ``clk_core`` more than 20 um from the
+middle of the registers it clocks is moved there, because the placer weighs
+a gate's output net like any other: one placement put channel 7's driver
+gate in the west strip, 125 um from its registers, where the nearest port
+tap left those registers and channel 7's feeder 150 ps late (run
+``top_route_4``). Inside the tile the root gate
 feeds the gated branch and the free branch runs beside it, and the tree
 builder balances both, with its delay buffers, to the port registers. Its
 clock wires are estimated on M5, which has about a third of the platform's
@@ -523,7 +529,21 @@ at the tile's clock tap. The top's own port budgets are the specification's:
 and 1.8 ns each way on the AHB and scan ports.
 
 Timing is repaired after the clock tree with a setup margin of 5 ps and a
-hold margin of 15 ps. On the first routed tile (run ``tile_route_2``) the
+hold margin of 15 ps. At the top, the paths into the channels' port
+registers (feeders, pipes and drivers, 552 registers) are repaired against
+15 ps more hold uncertainty, because in ``top_route_3`` those were the only
+endpoints that lost more than the margin from global route to sign-off (79
+of 5,347 at FF, by up to 19 ps): the sample inputs, whose reference register
+sign-off picks at each corner apart, and paths between the pipes, feeders
+and drivers of opposite strips. The paths into the tiles are repaired
+against 17 ps more hold uncertainty, because the tile's views leave out
+the derates (12.4 ps at FF at ``swap_arm``) and see an ideal edge at the
+clock pin (4.3 ps for the 18 ps edge that the top drives). The AHB inputs
+are counted in the flow from the earliest register of ``clk_ahb``, which no
+register that sign-off picks precedes, since the fabric clock's gated
+registers sit about 120 ps after its free ones. A second tree call for
+``clk_ahb`` alone, with its gates balanced, stops with CTS-0065 in the same
+session, so that clock keeps the tree built with the compute clock's taps. On the first routed tile (run ``tile_route_2``) the
 worst setup slack at SS was +16.1 ps after global placement, met with the
 margin after the tree, +5.2 ps at global route and -5.1 ps once routed and
 extracted, so detailed routing took 10.3 ps from the worst paths. These run
