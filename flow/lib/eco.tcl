@@ -114,27 +114,132 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 976 "eco: $slvt of $cells cells are slvt ([format %.2f [expr { 100.0 * $slvt / $cells }]]%)"
 
-# hold
-# Every old cell is locked during legalization, and only the nets of the new
-# buffers lose their wires. The detailed router still takes pin access and a
-# first pass over the whole die, which on the tile took more than 20 minutes
-# on two threads for one buffer, so the step runs only where a margin is given.
-set added {}
-if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" } {
+# slew
+# The flow adds hold buffers at global route after its last slew repair, and
+# a few of them drive nets across a tile: at top_route_4 three such BUFx2
+# cells reached 387 ps at SS against the kit's 320 ps limit. Every driver
+# whose output slew at any corner exceeds ECO_SLEW_LIMIT (ps, the limit less
+# a margin for the extraction) gets the next stronger master of its kind and
+# Vt, the first that brings it under, unless its input's driver then goes
+# over. The sized cells are legalized and their nets routed again with the
+# hold buffers' below.
+proc eco_stronger_masters { master dont_use } {
+  if { ![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> kind drive - vt] } {
+    return {}
+  }
+  set candidates {}
+  foreach cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_${vt}] {
+    set name [get_name $cell]
+    if { ![regexp "^${kind}x(\[0-9\]+)(f?)_ASAP7_75t_${vt}\$" $name -> other -] || $other <= $drive } {
+      continue
+    }
+    set barred 0
+    foreach pattern $dont_use {
+      if { [string match $pattern $name] } {
+        set barred 1
+      }
+    }
+    if { !$barred && $name ni [lmap c $candidates { lindex $c 1 }] } {
+      lappend candidates [list $other $name]
+    }
+  }
+  return [lmap c [lsort -integer -index 0 $candidates] { lindex $c 1 }]
+}
+
+proc eco_slew { pin } {
+  set slew [get_property $pin slew_max]
+  return [expr { $slew eq "" ? 0.0 : $slew }]
+}
+
+proc eco_output_pins { cell } {
+  return [get_pins -quiet -of_objects $cell -filter "direction == output"]
+}
+
+# Sizing and hold buffers are edits inside one incremental global route.
+set slew_given [expr { [info exists ::env(ECO_SLEW_LIMIT)] && $::env(ECO_SLEW_LIMIT) ne "" }]
+set hold_given [expr { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" }]
+if { $slew_given || $hold_given } {
   source $::env(FASTROUTE_TCL)
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+}
+
+set resized {}
+if { $slew_given } {
+  set limit $::env(ECO_SLEW_LIMIT)
+  set over {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { [[$inst getMaster] getType] ne "CORE" } {
+      continue
+    }
+    foreach pin [eco_output_pins $cell] {
+      if { [eco_slew $pin] > $limit } {
+        lappend over [list $cell $inst $pin]
+      }
+    }
+  }
+  utl::info FLW 964 "eco: [llength $over] driver pins over [format %.0f $limit] ps of slew"
+  foreach item $over {
+    lassign $item cell inst pin
+    set before [[$inst getMaster] getName]
+    set slew_before [eco_slew $pin]
+    # the drivers of the cell's inputs, which see a larger load
+    set inputs {}
+    foreach in [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $in]
+      if { $net ne "" } {
+        foreach other [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          lappend inputs $other
+        }
+      }
+    }
+    set chosen {}
+    foreach candidate [eco_stronger_masters $before $::env(DONT_USE_CELLS)] {
+      replace_cell $cell $candidate
+      set ok [expr { [eco_slew $pin] <= $limit }]
+      foreach other $inputs {
+        if { [eco_slew $other] > $limit } {
+          set ok 0
+        }
+      }
+      if { $ok } {
+        set chosen $candidate
+        break
+      }
+    }
+    if { $chosen eq {} } {
+      replace_cell $cell $before
+      utl::warn FLW 965 "eco: no stronger master brings [get_full_name $pin] under [format %.0f $limit] ps ([format %.1f $slew_before] ps)"
+      continue
+    }
+    lappend resized $inst
+    utl::info FLW 966 "eco: [get_full_name $pin] $before -> $chosen, slew [format %.1f $slew_before] -> [format %.1f [eco_slew $pin]] ps"
+  }
+}
+utl::info FLW 967 "eco: [llength $resized] drivers sized up for slew"
+
+# hold
+# Every other cell is locked during legalization, and only the nets of the
+# new buffers and the sized cells lose their wires. The detailed router still
+# takes pin access and a first pass over the whole die, which on the tile
+# took more than 20 minutes on two threads for one buffer, so hold buffers
+# are added only where a margin is given.
+set added {}
+if { $slew_given || $hold_given } {
+  if { $hold_given } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+  }
   foreach inst [$block getInsts] {
     if { ![dict exists $masters [$inst getName]] } {
       lappend added $inst
-    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    } elseif { [$inst getPlacementStatus] eq "PLACED" && $inst ni $resized } {
       $inst setPlacementStatus LOCKED
     }
   }
   utl::info FLW 974 "eco: [llength $added] hold buffers added"
 
-  if { [llength $added] > 0 } {
+  if { [llength $added] + [llength $resized] > 0 } {
     detailed_placement
   }
   foreach inst [$block getInsts] {
@@ -144,7 +249,7 @@ if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" } {
   }
 
   set touched [dict create]
-  foreach inst $added {
+  foreach inst [concat $added $resized] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
@@ -159,7 +264,7 @@ if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" } {
   }
   utl::info FLW 975 "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
-  if { [llength $added] > 0 } {
+  if { [llength $added] + [llength $resized] > 0 } {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
   }
   filler_placement $::env(FILL_CELLS)
