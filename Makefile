@@ -129,29 +129,32 @@ $(results)/6_final.odb: $(stamps)/final
 # block's final layout and views.
 # Setup is repaired by threshold swaps between masters with equal pins and
 # obstructions, which need no routing (eco_setup_margin=5 stops them 5 ps
-# past zero slack). Hold buffers and drivers sized up for slew need a
-# detailed route over the whole die, so they are added only where a hold
-# margin or a slew limit (ps) is given. The top takes both: at top_route_4 it
-# was routed with one register pair 2 ps short of hold at FF and three hold
-# buffers from global route over the kit's 320 ps slew limit, and the ECO's
-# parasitics gave the same slews as sign-off's.
+# past zero slack). Drivers over a slew limit (ps) are swapped to a faster
+# twin, and hold paths under a margin get slower twins on their data path,
+# again with no routing. Hold buffers need a detailed route over the whole
+# die, which on the top ran over 20 minutes an iteration without converging,
+# so they are added only where a margin is given. The top takes the swaps:
+# at top_route_4 it was routed with one register pair 2 ps short of hold at
+# FF and three hold buffers from global route over the kit's 320 ps slew
+# limit.
 eco_setup_margin = 5
-ifeq ($(BLOCK),dem_top)
-eco_hold_margin = 5
-eco_slew_limit = 300
-else
 eco_hold_margin =
+ifeq ($(BLOCK),dem_top)
+eco_slew_limit = 300
+eco_hold_swap_margin = 5
+else
 eco_slew_limit =
+eco_hold_swap_margin =
 endif
 
 $(stamps)/eco: $(results)/6_final.odb $(results)/6_final.spef flow/lib/eco.tcl flow/lib/equal_masters.tcl $(sdc) $(late_flow) FORCE
-	$(call stamp,$(dont_use) $(eco_setup_margin) $(eco_hold_margin)$(if $(eco_slew_limit), $(eco_slew_limit)))
+	$(call stamp,$(dont_use) $(eco_setup_margin) $(eco_hold_margin)$(if $(eco_slew_limit), $(eco_slew_limit) $(eco_hold_swap_margin)))
 
 $(final_results)/6_final.odb: $(stamps)/eco
 	mkdir -p $(final_results)
 	$(orfs) DONT_USE_CELLS="$(dont_use)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_ODB=$(results)/6_final.odb ECO_SPEF=$(results)/6_final.spef ECO_OUT=$(final_results)/6_1_fill.odb \
-	  ECO_SETUP_MARGIN=$(eco_setup_margin) ECO_HOLD_MARGIN=$(eco_hold_margin) ECO_SLEW_LIMIT=$(eco_slew_limit)
+	  ECO_SETUP_MARGIN=$(eco_setup_margin) ECO_HOLD_MARGIN=$(eco_hold_margin) ECO_SLEW_LIMIT=$(eco_slew_limit) ECO_HOLD_SWAP_MARGIN=$(eco_hold_swap_margin)
 	cp $(final_results)/6_1_fill.sdc $(final_results)/6_final.sdc
 	$(orfs) FLOW_VARIANT=eco DONT_USE_CELLS="$(dont_use)" do-6_report
 	$(orfs) FLOW_VARIANT=eco DONT_USE_CELLS="$(dont_use)" do-gds

@@ -25,9 +25,11 @@ foreach inst [$block getInsts] {
 
 # equal abstracts
 set faster [dict create]
+set slower [dict create]
 foreach pair [equal_master_pairs $::env(PLATFORM_DIR)/lef] {
   lassign $pair slow fast
   dict lappend faster $slow $fast
+  dict lappend slower $fast $slow
 }
 utl::info FLW 970 "eco: [dict size $faster] masters have a faster twin with equal pins and obstructions"
 
@@ -89,16 +91,156 @@ if { [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne "" } {
     }
   }
 
-  foreach inst $swapped {
-    set before [dict get $masters [$inst getName]]
-    set after [[$inst getMaster] getName]
-    if { $after ni [dict get $faster $before] } {
-      utl::error FLW 971 "the eco turned [$inst getName] from $before into $after, whose abstract differs"
-    }
-    utl::info FLW 978 "eco: [$inst getName] $before -> $after"
-  }
 }
 utl::info FLW 973 "eco: [llength $swapped] cells swapped to a faster flavour"
+
+# slew
+# The flow adds hold buffers at global route after its last slew repair, and
+# a few of them drive nets across a tile: at top_route_4 three BUFx2 cells
+# reached 387 ps at SS against the kit's 320 ps limit, and the parasitics
+# read here gave the same slews as sign-off's. Each driver over
+# ECO_SLEW_LIMIT (ps) gets the first faster twin that brings it under, as
+# long as the hold slack through it stays at least ECO_HOLD_SWAP_MARGIN or,
+# if it was less, no worse. Only the functional constraints are read here:
+# the three buffers of top_route_4 lie on scan inputs of a tile, untimed in
+# that mode, and had over 100 ps of hold in shift mode after the swap (run
+# top_eco_1).
+proc eco_slew { pin } {
+  set slew [get_property $pin slew_max]
+  return [expr { $slew eq "" ? 0.0 : $slew }]
+}
+
+# the worst slack of the paths through a pin, in ps
+proc eco_slack { pin min_max } {
+  set worst 1e30
+  foreach path_end [find_timing_paths -through $pin -path_delay $min_max -group_path_count 1] {
+    set worst [expr { min($worst, [get_property $path_end slack]) }]
+  }
+  return $worst
+}
+
+set hold_floor_margin [expr { [info exists ::env(ECO_HOLD_SWAP_MARGIN)] && $::env(ECO_HOLD_SWAP_MARGIN) ne "" ? $::env(ECO_HOLD_SWAP_MARGIN) : 0.0 }]
+set slew_swapped {}
+if { [info exists ::env(ECO_SLEW_LIMIT)] && $::env(ECO_SLEW_LIMIT) ne "" } {
+  set limit $::env(ECO_SLEW_LIMIT)
+  set over {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { [[$inst getMaster] getType] ne "CORE" } {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if { [eco_slew $pin] > $limit } {
+        lappend over [list $cell $inst $pin]
+      }
+    }
+  }
+  utl::info FLW 964 "eco: [llength $over] driver pins over [format %.0f $limit] ps of slew"
+  foreach item $over {
+    lassign $item cell inst pin
+    set before [[$inst getMaster] getName]
+    set slew_before [eco_slew $pin]
+    set hold_before [eco_slack $pin min]
+    set chosen {}
+    if { [dict exists $faster $before] } {
+      foreach candidate [dict get $faster $before] {
+        replace_cell $cell $candidate
+        if { [eco_slew $pin] <= $limit && [eco_slack $pin min] >= min($hold_before, $hold_floor_margin) } {
+          set chosen $candidate
+          break
+        }
+      }
+    }
+    if { $chosen eq {} } {
+      replace_cell $cell $before
+      utl::warn FLW 965 "eco: no faster twin brings [get_full_name $pin] under [format %.0f $limit] ps ([format %.1f $slew_before] ps) and keeps its hold"
+      continue
+    }
+    lappend slew_swapped $inst
+    set hold_after [eco_slack $pin min]
+    set hold_text [expr { $hold_before > 1e29 ? "no constrained path through it" : "hold through it [format %.1f $hold_before] -> [format %.1f $hold_after] ps" }]
+    utl::info FLW 966 "eco: [get_full_name $pin] $before -> $chosen, slew [format %.1f $slew_before] -> [format %.1f [eco_slew $pin]] ps, $hold_text"
+  }
+}
+utl::info FLW 967 "eco: [llength $slew_swapped] drivers swapped to a faster flavour for slew"
+
+# hold by swaps
+# Each round takes the worst hold path under ECO_HOLD_SWAP_MARGIN, tries the
+# slower twins of every cell between its launching register and its
+# endpoint, and keeps the swap that gains most at the endpoint, as long as
+# the setup slack through the cell stays at least the setup margin and its
+# slew within the limit.
+set hold_swapped {}
+if { [info exists ::env(ECO_HOLD_SWAP_MARGIN)] && $::env(ECO_HOLD_SWAP_MARGIN) ne "" } {
+  set setup_floor [expr { [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne "" ? $::env(ECO_SETUP_MARGIN) : 0.0 }]
+  set slew_limit [expr { [info exists ::env(ECO_SLEW_LIMIT)] && $::env(ECO_SLEW_LIMIT) ne "" ? $::env(ECO_SLEW_LIMIT) : 1e30 }]
+  set hold_refused {}
+  for { set round 1 } { $round <= 100 } { incr round } {
+    set path_ends [find_timing_paths -path_delay min -group_path_count 1 -slack_max $::env(ECO_HOLD_SWAP_MARGIN)]
+    if { [llength $path_ends] == 0 } {
+      break
+    }
+    set pins [[[lindex $path_ends 0] path] pins]
+    set endpoint [lindex $pins 0]
+    set start_slack [eco_slack $endpoint min]
+
+    set best {}
+    set best_gain 0.0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || ![$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isSequential] } {
+        break
+      }
+      set master [[$inst getMaster] getName]
+      if { ![dict exists $slower $master] || $inst in $hold_refused } {
+        continue
+      }
+      set cell [sta::Pin_instance $pin]
+      foreach candidate [dict get $slower $master] {
+        replace_cell $cell $candidate
+        set gain [expr { [eco_slack $endpoint min] - $start_slack }]
+        set fits [expr { [eco_slack $pin max] >= $setup_floor && [eco_slew $pin] <= $slew_limit }]
+        replace_cell $cell $master
+        if { $fits && $gain > $best_gain } {
+          set best [list $cell $inst $master $candidate]
+          set best_gain $gain
+        }
+      }
+    }
+    if { $best eq {} } {
+      utl::warn FLW 962 "eco: no slower twin gains hold on the path to [get_full_name $endpoint] ([format %.1f $start_slack] ps)"
+      break
+    }
+    lassign $best cell inst master candidate
+    replace_cell $cell $candidate
+    if { [worst_slack -max] < min($setup_floor, 0.0) } {
+      replace_cell $cell $master
+      lappend hold_refused $inst
+      continue
+    }
+    if { $inst ni $hold_swapped } {
+      lappend hold_swapped $inst
+    }
+    utl::info FLW 963 "eco: [get_full_name $endpoint] hold [format %.1f $start_slack] -> [format %.1f [eco_slack $endpoint min]] ps by [$inst getName] $master -> $candidate"
+  }
+}
+utl::info FLW 968 "eco: [llength $hold_swapped] cells swapped to a slower flavour for hold"
+
+# Every swap stays between masters whose abstracts are equal.
+foreach inst [lsort -unique [concat $swapped $slew_swapped $hold_swapped]] {
+  set before [dict get $masters [$inst getName]]
+  set after [[$inst getMaster] getName]
+  set twins [concat [expr { [dict exists $faster $before] ? [dict get $faster $before] : {} }] \
+    [expr { [dict exists $slower $before] ? [dict get $slower $before] : {} }]]
+  if { $after ne $before && $after ni $twins } {
+    utl::error FLW 971 "the eco turned [$inst getName] from $before into $after, whose abstract differs"
+  }
+  utl::info FLW 978 "eco: [$inst getName] $before -> $after"
+}
 
 set cells 0
 set slvt 0
@@ -114,132 +256,27 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 976 "eco: $slvt of $cells cells are slvt ([format %.2f [expr { 100.0 * $slvt / $cells }]]%)"
 
-# slew
-# The flow adds hold buffers at global route after its last slew repair, and
-# a few of them drive nets across a tile: at top_route_4 three such BUFx2
-# cells reached 387 ps at SS against the kit's 320 ps limit. Every driver
-# whose output slew at any corner exceeds ECO_SLEW_LIMIT (ps, the limit less
-# a margin for the extraction) gets the next stronger master of its kind and
-# Vt, the first that brings it under, unless its input's driver then goes
-# over. The sized cells are legalized and their nets routed again with the
-# hold buffers' below.
-proc eco_stronger_masters { master dont_use } {
-  if { ![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> kind drive - vt] } {
-    return {}
-  }
-  set candidates {}
-  foreach cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_${vt}] {
-    set name [get_name $cell]
-    if { ![regexp "^${kind}x(\[0-9\]+)(f?)_ASAP7_75t_${vt}\$" $name -> other -] || $other <= $drive } {
-      continue
-    }
-    set barred 0
-    foreach pattern $dont_use {
-      if { [string match $pattern $name] } {
-        set barred 1
-      }
-    }
-    if { !$barred && $name ni [lmap c $candidates { lindex $c 1 }] } {
-      lappend candidates [list $other $name]
-    }
-  }
-  return [lmap c [lsort -integer -index 0 $candidates] { lindex $c 1 }]
-}
-
-proc eco_slew { pin } {
-  set slew [get_property $pin slew_max]
-  return [expr { $slew eq "" ? 0.0 : $slew }]
-}
-
-proc eco_output_pins { cell } {
-  return [get_pins -quiet -of_objects $cell -filter "direction == output"]
-}
-
-# Sizing and hold buffers are edits inside one incremental global route.
-set slew_given [expr { [info exists ::env(ECO_SLEW_LIMIT)] && $::env(ECO_SLEW_LIMIT) ne "" }]
-set hold_given [expr { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" }]
-if { $slew_given || $hold_given } {
+# hold
+# Every old cell is locked during legalization, and only the nets of the new
+# buffers lose their wires. The detailed router still takes pin access and a
+# first pass over the whole die, which on the tile took more than 20 minutes
+# on two threads for one buffer, so the step runs only where a margin is given.
+set added {}
+if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" } {
   source $::env(FASTROUTE_TCL)
   remove_fillers
   global_route -start_incremental
-}
-
-set resized {}
-if { $slew_given } {
-  set limit $::env(ECO_SLEW_LIMIT)
-  set over {}
-  foreach cell [get_cells *] {
-    set inst [sta::sta_to_db_inst $cell]
-    if { [[$inst getMaster] getType] ne "CORE" } {
-      continue
-    }
-    foreach pin [eco_output_pins $cell] {
-      if { [eco_slew $pin] > $limit } {
-        lappend over [list $cell $inst $pin]
-      }
-    }
-  }
-  utl::info FLW 964 "eco: [llength $over] driver pins over [format %.0f $limit] ps of slew"
-  foreach item $over {
-    lassign $item cell inst pin
-    set before [[$inst getMaster] getName]
-    set slew_before [eco_slew $pin]
-    # the drivers of the cell's inputs, which see a larger load
-    set inputs {}
-    foreach in [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-      set net [get_nets -quiet -of_objects $in]
-      if { $net ne "" } {
-        foreach other [get_pins -quiet -of_objects $net -filter "direction == output"] {
-          lappend inputs $other
-        }
-      }
-    }
-    set chosen {}
-    foreach candidate [eco_stronger_masters $before $::env(DONT_USE_CELLS)] {
-      replace_cell $cell $candidate
-      set ok [expr { [eco_slew $pin] <= $limit }]
-      foreach other $inputs {
-        if { [eco_slew $other] > $limit } {
-          set ok 0
-        }
-      }
-      if { $ok } {
-        set chosen $candidate
-        break
-      }
-    }
-    if { $chosen eq {} } {
-      replace_cell $cell $before
-      utl::warn FLW 965 "eco: no stronger master brings [get_full_name $pin] under [format %.0f $limit] ps ([format %.1f $slew_before] ps)"
-      continue
-    }
-    lappend resized $inst
-    utl::info FLW 966 "eco: [get_full_name $pin] $before -> $chosen, slew [format %.1f $slew_before] -> [format %.1f [eco_slew $pin]] ps"
-  }
-}
-utl::info FLW 967 "eco: [llength $resized] drivers sized up for slew"
-
-# hold
-# Every other cell is locked during legalization, and only the nets of the
-# new buffers and the sized cells lose their wires. The detailed router still
-# takes pin access and a first pass over the whole die, which on the tile
-# took more than 20 minutes on two threads for one buffer, so hold buffers
-# are added only where a margin is given.
-set added {}
-if { $slew_given || $hold_given } {
-  if { $hold_given } {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
-  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
   foreach inst [$block getInsts] {
     if { ![dict exists $masters [$inst getName]] } {
       lappend added $inst
-    } elseif { [$inst getPlacementStatus] eq "PLACED" && $inst ni $resized } {
+    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
     }
   }
   utl::info FLW 974 "eco: [llength $added] hold buffers added"
 
-  if { [llength $added] + [llength $resized] > 0 } {
+  if { [llength $added] > 0 } {
     detailed_placement
   }
   foreach inst [$block getInsts] {
@@ -249,7 +286,7 @@ if { $slew_given || $hold_given } {
   }
 
   set touched [dict create]
-  foreach inst [concat $added $resized] {
+  foreach inst $added {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
@@ -264,7 +301,7 @@ if { $slew_given || $hold_given } {
   }
   utl::info FLW 975 "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
-  if { [llength $added] + [llength $resized] > 0 } {
+  if { [llength $added] > 0 } {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
   }
   filler_placement $::env(FILL_CELLS)
