@@ -38,6 +38,20 @@ dict for {pin clocks} $::clock_arrival::referenced {
     lappend inputs $port
   }
 }
+# Inputs without a reference register, such as the resets, which only a
+# maximum delay bounds, are timed as the constraints give them.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if { $name ni $inputs && $name ni $clock_ports } {
+    lappend inputs $name
+  }
+}
 set inputs [lsort -unique $inputs]
 if { [llength $inputs] == 0 } {
   utl::error FLW 992 "no input to time"
