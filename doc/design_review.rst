@@ -299,3 +299,62 @@ against the targets. Each finding names the run or test that answers it.
      - Tests for the bridge ready term and the loader's pending load (``clk_core`` at 100 MHz), the first link node's gate and the compute half's pending reset flag; the four that no stimulus can tell apart are listed as weaknesses with their reasons.
      - run ``mutants_2``
      - passed (top 29 of 30 and 18 of 20, tile 29 of 30 and 20 of 20)
+
+Closure findings
+----------------
+
+Findings of the closure runs themselves, each with the run that showed it
+and the run or check that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 39
+     - The tile's Liberty views, written by ``write_timing_model``, carry no timing derates and an ideal edge at the clock pin, so the top read hold into the tiles as met where flat timing found it 9.3 ps short at FF (``swap_arm``).
+     - high
+     - The top's flow repairs the paths into the tiles against 17 ps more hold uncertainty at the tiles' clock pins (12.4 ps of derate and 4.3 ps of clock edge, measured at FF). The hand-off views grow their setup and hold arcs by the on-chip variation measured at each corner with and without the derates.
+     - flat timing (``own_checks_3``); hand-off read-back; ``scripts/handoff/view_ocv.py`` seen failing on a table with a row removed
+     - passed: flat timing from the top into the tiles +10.6 ps of hold at FF (``own_checks_3``, against -9.3 ps in ``own_checks_2``); every view read back
+   * - 40
+     - The flow's merge of the tile into the top's GDS read the tile's kit cells and vias a second time into cells of the same name: 133 kit cells and 9 vias held every shape twice.
+     - medium
+     - The merge reads a copy of the tile's GDS whose kit cells are empty and whose own cells carry the tile's name (``flow/lib/macro_gds.py``); the read-back compares placements with that prefix taken off.
+     - GDS read-back of the top; sign-off drc and lvs of the top (``top_route_4``)
+     - passed (sign-off drc and lvs of ``top_route_4`` and ``top_eco_1``)
+   * - 41
+     - The channels' port registers lost more hold than the 15 ps margin from global route to sign-off (79 of 5,347 endpoints at FF by up to 19 ps, ``top_route_3``). A 30 ps margin everywhere failed: 2,416 endpoints needed repair, and the repair stopped at its buffer limit (RSZ-0060, 3,546 buffers).
+     - high
+     - Only the 552 feeder, pipe and driver registers are repaired against 15 ps more hold uncertainty (23 ps in place of 8); the margin stays 15 ps elsewhere (specification, Timing budget).
+     - run ``top_route_4``, sign-off slack
+     - passed with the ECO: in ``top_route_4`` one pipe pair between two taps still lost the extra 15 ps (-3.9 ps at FF), closed by a threshold swap (``top_eco_1``)
+   * - 42
+     - A new placement put channel 7's driver clock gate in the west strip, 125 um from its registers, and after the trim the 432 port registers spread over 155 ps.
+     - high
+     - Before the taps are hung, every clock gate on ``clk_core`` more than 20 um from the middle of its registers is moved there (specification, Floorplan and clocking).
+     - run ``top_route_4``: spread 9.8 ps in the flow; sign-off clocks
+     - passed (sign-off clocks, ``top_route_4`` and ``top_eco_1``)
+   * - 43
+     - The flow counted the AHB inputs' hold from a register that moves with the placement, 130 ps ahead of it; in a new placement the repair started at -236 ps and ran out of buffers.
+     - medium
+     - The AHB inputs are counted from the earliest register of ``clk_ahb``, which no register that sign-off picks precedes (start -110 ps). A second tree call to balance ``clk_ahb`` alone stops with CTS-0065 in the same session, so that clock keeps the tree built with the compute clock's taps.
+     - run ``top_route_4``, sign-off slack on the AHB inputs
+     - passed: the AHB inputs hold with +13.9 ps at FF (``top_route_4``)
+   * - 44
+     - ``make signoff`` ran the two layouts, the two sign-off runs and the own checks one after another, about seven hours, and the layouts' thread counts were not fixed, so a rebuild did not repeat the recorded layouts.
+     - medium
+     - The tile's sign-off runs beside the top's layout and the own checks beside the top's sign-off, within the machine's 15 threads, and the layouts are built on 5 and 8 threads, the counts of the recorded runs.
+     - the clean ``make signoff`` of run ``make_signoff_1``
+     - passed: 3 hours 55 minutes from a clean checkout of commit 1258f0c; not yet repeated at the ECO commit
+   * - 45
+     - The rebuilt top came out of routing with one hold endpoint 3.9 ps short at FF and three hold buffers, added by global route's repair after the flow's last slew repair, over the 320 ps slew limit at SS. A hold buffer and four sized drivers in the ECO needed a detailed route over the whole die, which stood at 359 violations after two iterations of 20 minutes.
+     - high
+     - The ECO swaps threshold flavours between masters with equal abstracts and keeps every wire: drivers over 300 ps take a faster twin, hold paths under 5 ps a slower one on their data path (specification, Timing budget).
+     - run ``top_eco_1``, sign-off slack and electrical
+     - passed (SIGNOFF PASS dem_top, ``top_eco_1``)

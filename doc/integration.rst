@@ -18,8 +18,8 @@ Outline and pins
 
 The figures are read from the layouts of the first pass, the top's of run
 ``top_route_1`` and the tile's of run ``tile_route_2``. The outline, pins and
-supply straps of both levels are unchanged in ``top_route_3`` and
-``tile_eco_1``. Coordinates are in um from the lower left corner. Pins are
+supply straps of both levels are unchanged in ``top_eco_1`` and
+``tile_route_3``. Coordinates are in um from the lower left corner. Pins are
 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5, whose track pitch is
 0.048 um.
 
@@ -121,16 +121,16 @@ domain.
 Figures from the run named; later runs are recorded in runs/.
 
 ============================================  ================  ===============
-Figure at SS                                  ``tile_eco_1``    ``top_route_3``
+Figure at SS                                  ``tile_route_3``  ``top_eco_1``
 ============================================  ================  ===============
-mean ``clk_core`` arrival at the registers    330 ps            579 ps
-port registers from the mean (func)           18.2 ps           41.7 ps
-clock slew at TT, worst                       24.4 ps           48.5 ps
+mean ``clk_core`` arrival at the registers    331 ps            573 ps
+port registers from the mean (func)           16.5 ps           35.1 ps
+clock slew at TT, worst                       23.8 ps           53.8 ps
 ============================================  ================  ===============
 
 The top's tree is the scripted trunk, spines and taps described in the
 specification (Floorplan and clocking). The mean ``clk_ahb`` arrival at the
-top's registers is 151 ps at SS (``top_route_3``).
+top's registers is 149 ps at SS (``top_eco_1``).
 
 
 Resets
@@ -205,7 +205,7 @@ static drop is at most 3% on each rail, shared as 1% in the tile and 2% in
 the top because the drops add. The analysis holds each rail at the supply
 along its M9 pins, so the drop from the bumps to those pins is in neither
 share. Each SRAM is counted at 3 mW. The tile's drop was 0.43%
-(``tile_eco_1``) and the top's 0.54% (``top_route_3``).
+(``tile_route_3``) and the top's 0.52% (``top_eco_1``).
 
 Scan
 ----
@@ -258,17 +258,16 @@ estimate.
 Open items
 ----------
 
-The design is not signed off. The misses below are those in
-``signoff/pending``, which is the current list, from runs ``top_route_3``
-and ``own_checks_2``. The tile passes sign-off (``tile_eco_1``).
+Both levels pass sign-off: the tile in run ``tile_route_3`` and the top in
+run ``top_eco_1``, and ``signoff/pending`` is empty. What remains open for
+integration:
 
-================  ===========================================================
-Check             Miss
-================  ===========================================================
-top hold          -4.3 ps at TT and -3.8 ps at FF on 25 sample-input
-                  endpoints, and -2.8 ps in shift at FF on one register
-                  pair between the strips.
-flat timing       Hold -9.3 ps at FF from the top's ``swap_arm_row``
-                  registers into the tiles, where the tile's views are
-                  optimistic.
-================  ===========================================================
+- The tile's Liberty views read setup into the tile up to 35.5 ps better
+  and hold out of it about 10 ps better than flat timing (``own_checks_3``),
+  on paths with over 700 ps and 86 ps of slack, because their delay arcs
+  are nominal and their clock edge ideal. Hold into the tile is read up to
+  2.6 ps worse than flat.
+- The SRAM model is typical only and has no power data; the SRAM's share
+  of power and IR drop is an estimate.
+- No release has been made; the figures above are from the runs named, not
+  from one clean ``make signoff`` at the ECO's commit.

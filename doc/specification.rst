@@ -557,6 +557,16 @@ threshold swaps. The tile's setup margin after the
 tree follows from the measured loss: 10.3 ps to routing, with as much again
 in reserve for a different route, gives 20 ps.
 
+What routing leaves is repaired on the routed database by threshold swaps
+between masters whose abstracts are equal (cell, pins and obstructions),
+which keep every wire: setup paths under 5 ps take faster twins, drivers
+over 300 ps of slew take the first faster twin that brings them under the
+kit's 320 ps, and at the top hold paths under 5 ps take slower twins on
+their data path. Each swap is checked against setup, slew and the hold
+through the cell. Hold buffers would need a detailed route over the whole
+die, which on the top stood at 359 violations after two iterations of
+20 minutes each (run ``top_eco_1``), so they are not added after routing.
+
 Latency
 -------
 
@@ -615,16 +625,16 @@ parameter.
 Power
 -----
 
-The block's sustained power is 109.9 mW at TT (0.70 V, 25 C). Standard cells
-draw 97.85 mW of it (97.58 mW dynamic and 0.27 mW leakage), and each of the
+The block's sustained power is 111.2 mW at TT (0.70 V, 25 C). Standard cells
+draw 99.17 mW of it (98.88 mW dynamic and 0.29 mW leakage), and each of the
 four SRAMs is counted at 3 mW. The SRAM share is an estimate, because the
 SRAM model is typical only and has no usable power data. The standard-cell
 figure comes from the testbench's sustained run on the routed netlists of
 both levels with their SPEF, over the vector case from its 64th sample to its
 last (2,936 ``clk_core`` cycles with all eight channels enabled). Glitches
 are not counted, because the simulation has no cell delays. In this window a
-tile draws 11.7 mW on average (9.1 to 13.3 mW by channel), and the top's own
-cells draw 3.9 mW.
+tile draws 11.9 mW on average (9.2 to 13.5 mW by channel), and the top's own
+cells draw 4.0 mW.
 
 .. list-table::
    :header-rows: 1
@@ -639,32 +649,32 @@ cells draw 3.9 mW.
      - Of sustained
    * - sustained
      - 2,936
-     - 97.58
-     - 0.27
-     - 97.85
+     - 98.88
+     - 0.29
+     - 99.17
      - 12.0
-     - 109.85
+     - 111.17
      - 100%
    * - partial (channels 0 to 3)
      - 1,936
-     - 48.51
-     - 0.32
-     - 48.83
+     - 49.29
+     - 0.34
+     - 49.63
      - 12.0
-     - 60.83
-     - 49.9%
+     - 61.63
+     - 50.1%
    * - idle (all channels disabled)
      - 936
-     - 6.51
-     - 0.37
      - 6.87
+     - 0.38
+     - 7.25
      - 12.0
-     - 18.87
-     - 7.0%
+     - 19.25
+     - 7.3%
 
-The ratios are on standard-cell power: 7.0% at idle (at most 15%) and 49.9%
+The ratios are on standard-cell power: 7.3% at idle (at most 15%) and 50.1%
 with four channels (at most 58%). These figures are from run
-``own_checks_2``, on the layouts of ``tile_eco_1`` and ``top_route_3``.
+``own_checks_3``, on the layouts of ``tile_route_3`` and ``top_eco_1``.
 
 The tile's sign-off power check reports 3.7 mW, because it averages channel 0
 over the whole run from reset. The vector case fills less than a quarter of

@@ -6,8 +6,9 @@ One row for each run that decided something. Slack is at SS (0.63 V,
 at FF. Until the clock tree is built the clock is ideal. Area is the placed
 standard-cell area. A dash means that the stage was not reached or the figure
 was not measured. Each run has a record beside this file, and so do the
-first mutant draw (``mutants_1``) and the project's own checks
-(``own_checks_1``). From ``tile_route_1`` on, WNS, TNS and hold are the
+first mutant draw (``mutants_1``), the project's own checks
+(``own_checks_1`` to ``own_checks_3``) and the first ``make signoff`` from a
+clean checkout (``make_signoff_1``). From ``tile_route_1`` on, WNS, TNS and hold are the
 sign-off run's, DRC counts the router's violations and the deck's judged
 markers, and area is the placed standard-cell area without fill and taps;
 a stage marked "(flow)" gives the flow's own figures instead, from global
@@ -171,4 +172,26 @@ worst slack at global route less the routed one, for the tile.
      - 0
      - 1,602
      - 1,626
+     - -
+   * - ``top_route_4``
+     - top
+     - GDS, ECO, sign-off run
+     - +74.0
+     - 0
+     - -3.9
+     - 0
+     - 0
+     - 1,625
+     - 2,183
+     - -
+   * - ``top_eco_1``
+     - top
+     - ECO swaps, GDS, sign-off run
+     - +74.0
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 1,625
+     - 2,183
      - -

@@ -14,40 +14,49 @@ register port on a 250 MHz fabric clock and the input and output pipelines.
 The routed top, with the eight tiles in a column and the four SRAMs in the
 west strip, is in `runs/dem_top_routed.png`.
 
-The design is **not signed off**. `signoff run` gives SIGNOFF PASS on
-`dem_tile` (run `tile_eco_1`). On `dem_top` (run `top_route_3`) every check
-passes except slack, with hold short by 4.3 ps at most on 25 sample-input
-endpoints at TT and FF and by 2.8 ps on one register pair in shift at FF;
-the run ends SIGNOFF FAIL with slack the only failed check of 29. The project's own checks pass except flat timing, which shows hold short by 9.3 ps at FF from the top into the tiles (`own_checks_2`). The figures
-below come from the layouts of commit 9408380 (top) and df17c00 (the tile's
-ECO on the routed tile of `tile_route_2`); every open item stands in
-`signoff/pending`.
+`signoff run` gives SIGNOFF PASS on `dem_tile` (run `tile_route_3`) and
+on `dem_top` (run `top_eco_1`), and every own check passes on those layouts
+(`own_checks_3`): scan shift on both levels, flat timing at SS and FF in
+both modes, the power ratios, the floorplan, utilization and SLVT checks,
+and the four-state reset simulation on the RTL and the final netlists.
+`signoff/pending` is empty. The tile's figures come from the layout of
+commit 1258f0c, the top's from the ECO stage of commit 45ad3d8 on the routed
+top of commit 1258f0c. Between the two commits only the ECO stage
+changed, and the stages before it repeated exactly at their pinned thread
+counts, so a `make signoff` at this commit is expected to rebuild the same
+two layouts; that is not yet shown, since one `make signoff` from a clean
+checkout has so far run only at 1258f0c
+(`make_signoff_1`, 3 hours 55 minutes), where the top still missed hold by
+3.9 ps on one endpoint and slew on three pins. No release has been made.
 
 ## Targets and results
 
-Figures name the run whose record in `runs/` gives them.
+Figures name the run whose record in `runs/` gives them. The tile's come
+from `tile_route_3`, built again unchanged inside `make_signoff_1`; the
+top's from `top_eco_1`, the ECO stage of commit 45ad3d8 on the routed top
+of `top_route_4`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 samples a cycle, 7.86 GS/s | 8 samples a cycle, 7.864 GS/s | `top_route_3`, bench `sustained` |
-| Sample-to-drive latency | at most 12 cycles, equal on all channels | 8 cycles, spread 0 | `top_route_3`, bench |
-| Tile setup at SS, routed, 5% OCV | slack at least 0 | +6.1 ps | `tile_eco_1` |
-| Tile hold at FF | slack at least 0 | +9.1 ps | `tile_eco_1` |
-| Top setup at SS, tile by its views | slack at least 0 | +51.9 ps, TNS 0 | `top_route_3` |
-| Top hold at FF and in shift | slack at least 0 | -4.3 ps (TT) and -3.8 ps (FF) at 25 sample inputs, -2.8 ps in shift at FF (miss) | `top_route_3` |
-| Flat timing across the hierarchy | slack at least 0, SS and FF, both modes | setup +6.3 ps at SS; hold -9.3 ps at FF from the top into the tiles (miss) | `own_checks_2` |
-| Port registers against the mean clock arrival | 5% of the period (50.9 ps) | tile 18.2 ps; top 41.7 ps; mean arrival 579 ps at SS | `tile_eco_1`, `top_route_3` |
-| Clock slew at TT | at most 60 ps | tile 24.4 ps; top 48.5 ps | `tile_eco_1`, `top_route_3` |
-| Static IR drop | 1% in the tile, 2% in the top | 0.43% in the tile, 0.54% in the top | `tile_eco_1`, `top_route_3` |
-| DRC, LVS, routing | no violation | tile: 0 router violations, 0 judged DRC markers, LVS trace clean; top: 0 router violations, 0 judged DRC markers, LVS trace clean, every n-well tapped | `tile_eco_1`, `top_route_3` |
-| Outline | tile at most 6,300 um2, top at most 86,300 um2 | tile 116.3 x 54.0 um (6,281 um2), top 154.5 x 558.4 um (86,239 um2) | `tile_eco_1`, `top_route_3` |
-| Tile size | about 22,000 cells, at most 44,000 | 25,782 synthesized (23,384 without buffers and ties) | `tile_eco_1` |
-| Top's own logic | about 9,000 cells, at most 18,000 | 7,081 synthesized, 11,108 placed standard cells; 193,706 cells over both levels | `top_route_3` |
-| SLVT share | at most 25% of cells | 0.50% (1,143 of 230,068 cells) | `own_checks_2` |
-| Idle and partial power | 15% and 58% of sustained | idle 7.02%, partial 49.91% of 97.85 mW (standard cells, TT) | `own_checks_2` |
-| Sustained power | (reported) | 109.9 mW at TT: 97.85 mW standard cells, 12 mW SRAMs (estimate) | `own_checks_2` |
-| Coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_eco_1`, `top_route_3` |
-| Mutants | 85% of all, 70% of control | tile 29 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | `tile_eco_1`, `top_route_3` |
+| Throughput | 8 samples a cycle, 7.86 GS/s | 8 samples a cycle, 7.864 GS/s | `top_eco_1`, bench `sustained` |
+| Sample-to-drive latency | at most 12 cycles, equal on all channels | 8 cycles, spread 0 | `top_eco_1`, bench |
+| Tile setup at SS, routed, 5% OCV | slack at least 0 | +8.8 ps | `tile_route_3` |
+| Tile hold at FF | slack at least 0 | +10.6 ps | `tile_route_3` |
+| Top setup at SS, tile by its views | slack at least 0 | +74.0 ps, TNS 0 | `top_eco_1` |
+| Top hold at FF and in shift | slack at least 0 | +3.5 ps at FF (func and shift), +14.4 ps at TT | `top_eco_1` |
+| Flat timing across the hierarchy | slack at least 0, SS and FF, both modes | setup +9.0 ps at SS; hold +3.5 ps at FF, +27.5 ps at SS | `own_checks_3` |
+| Port registers against the mean clock arrival | 5% of the period (50.9 ps) | tile 16.5 ps; top 35.1 ps; mean arrival 331 ps (tile) and 573 ps (top) at SS | `tile_route_3`, `top_eco_1` |
+| Clock slew at TT | at most 60 ps | tile 23.8 ps; top 53.8 ps | `tile_route_3`, `top_eco_1` |
+| Static IR drop | 1% in the tile, 2% in the top | 0.43% in the tile, 0.52% in the top | `tile_route_3`, `top_eco_1` |
+| DRC, LVS, routing | no violation | tile and top: 0 router violations, 0 judged DRC markers, LVS trace clean, every n-well tapped | `tile_route_3`, `top_eco_1` |
+| Outline | tile at most 6,300 um2, top at most 86,300 um2 | tile 116.3 x 54.0 um (6,281 um2), top 154.5 x 558.4 um (86,239 um2) | `tile_route_3`, `top_eco_1` |
+| Tile size | about 22,000 cells, at most 44,000 | 25,782 synthesized | `tile_route_3` |
+| Top's own logic | about 9,000 cells, at most 18,000 | 7,081 synthesized, 11,600 placed standard cells; 225,696 logic cells over both levels | `top_eco_1`, `own_checks_3` |
+| SLVT share | at most 25% of cells | 0.82% (1,841 of 225,696 cells) | `own_checks_3` |
+| Idle and partial power | 15% and 58% of sustained | idle 7.31%, partial 50.05% of 99.17 mW (standard cells, TT) | `own_checks_3` |
+| Sustained power | (reported) | 111.2 mW at TT: 99.17 mW standard cells (98.88 dynamic, 0.29 leakage), 12 mW SRAMs (estimate) | `own_checks_3` |
+| Coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_3`, `top_eco_1` |
+| Mutants | 85% of all, 70% of control | tile 29 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | `tile_route_3`, `top_eco_1` |
 
 ## Building and testing
 
@@ -71,7 +80,9 @@ project's own checks (`make own-checks`): scan shift through every chain of
 both levels, flat timing across the hierarchy at SS and FF in both modes, the
 idle and partial power ratios, the floorplan, utilization and SLVT checks,
 and the four-state reset simulation on the RTL and on the final netlists. It
-takes several hours.
+took 3 hours 55 minutes from a clean checkout on the 15-thread machine
+(`make_signoff_1`); `make signoff signoff_flags=--record` also writes each
+level's figures into `runs/signoff.csv`.
 
 The flow is driven by make, one block at a time, by stage: `synth`,
 `floorplan`, `global-place`, `place`, `repair`, `cts`, `grt`, `route`,
@@ -106,23 +117,23 @@ and Python 3 with NumPy and pytest.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure and cause.
+Nothing stands in `signoff/pending`. What is not signed off or not yet
+shown:
 
-- Top hold: -4.3 ps at TT and -3.8 ps at FF on 25 sample-input endpoints, and
-  -2.8 ps in shift at FF on one register pair between the strips
-  (`top_route_3`). The flow's hold repair ended at +1.8 ps at global route,
-  against its 15 ps margin, and routing took about 10 ps more. A hold ECO
-  needs a detailed route over the whole die, which is not yet bounded in time.
-- Flat timing: hold -9.3 ps at FF from the top's `swap_arm_row` registers into
-  the tiles. The tile's views hold-check their inputs at zero input slew and
-  were up to 20 ps optimistic at FF on this boundary (`make handoff-boundary`).
-- The committed flow builds the tile of `tile_route_3` (chains ordered by
-  clock arrival, a 20 ps setup margin), which passes every design check of
-  sign-off on its own. The top of `top_route_3` was built from the views of
-  the earlier tile (`tile_eco_1`) and must be built again from it.
-- The top's GDS of the first pass held every shape of 133 standard cells
-  twice, because the merge also reads the tile's GDS, which carries the same
-  cells, and the merge has not changed since. DRC and LVS pass on it.
-- No release has been made, and `make signoff` has not yet run from a clean
-  checkout in one go: the figures above come from the stage-by-stage runs
-  named.
+- One `make signoff` from a clean checkout has not run at the commit whose
+  ECO closes the top; the top's PASS comes from its ECO stage run on the
+  routed top of the clean run at 1258f0c (`top_eco_1`). Release 1.0 waits
+  for that run.
+- Hold buffers cannot be added after routing: the detailed route over the
+  whole die that they need did not converge on the top (359 violations
+  after two 20-minute iterations). The ECO closes hold and slew by
+  threshold swaps only, which reach a few picoseconds.
+- The tile's hand-off views read setup into the tile up to 35.5 ps better
+  and hold out of it about 10 ps better than flat timing, on paths with
+  over 700 ps and 86 ps of slack; their delay arcs are nominal and their
+  clock edge ideal (`own_checks_3`).
+- `clk_ahb` keeps the tree that the builder makes with the compute clock's
+  taps, and its gated registers sit about 120 ps after its free ones; a
+  second tree call for it alone stops with CTS-0065.
+- The SRAM model is typical only and has no power data; every figure that
+  rests on it is an estimate.
