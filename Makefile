@@ -289,7 +289,8 @@ xcheck:
 # count.
 tile_cores ?= 5
 top_cores ?= 8
-# signoff_flags=--record writes each level's figures into runs/signoff.csv
+# signoff_flags=--record writes each level's figures into runs/signoff.csv;
+# signoff_flags='--release --record' applies the release bars as well
 signoff_flags ?=
 
 .PHONY: signoff signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-own
@@ -307,7 +308,9 @@ signoff-tile: signoff-tile-layout
 signoff-top-layout: signoff-tile-layout
 	$(MAKE) --no-print-directory -j 1 BLOCK=dem_top NUM_CORES=$(top_cores) eco
 
-signoff-top: signoff-top-layout
+# The top's levels check reads the tile's sign-off at its start, so the tile's
+# run has to end first.
+signoff-top: signoff-top-layout signoff-tile
 	signoff run signoff/dem_top.toml -j 6 $(signoff_flags)
 
 signoff-own: signoff-top-layout

@@ -1,6 +1,8 @@
 Coffeeberry-DEM specification
 =============================
 
+Version 1.0.
+
 The block is an eight-channel dynamic-element-matching (DEM) encoder for
 mixing-mode RF-DACs, built on ASAP7 for a compute clock of 983.04 MHz. Each
 channel turns one 16-bit two's-complement sample per cycle into drives for 31

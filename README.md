@@ -14,20 +14,21 @@ register port on a 250 MHz fabric clock and the input and output pipelines.
 The routed top, with the eight tiles in a column and the four SRAMs in the
 west strip, is in `runs/dem_top_routed.png`.
 
-`signoff run` gives SIGNOFF PASS on `dem_tile` (run `tile_route_3`) and
-on `dem_top` (run `top_eco_1`), and every own check passes on those layouts
-(`own_checks_3`): scan shift on both levels, flat timing at SS and FF in
-both modes, the power ratios, the floorplan, utilization and SLVT checks,
-and the four-state reset simulation on the RTL and the final netlists.
-`signoff/pending` is empty. The tile's figures come from the layout of
-commit 1258f0c, the top's from the ECO stage of commit 45ad3d8 on the routed
-top of commit 1258f0c. Between the two commits only the ECO stage
-changed, and the stages before it repeated exactly at their pinned thread
-counts, so a `make signoff` at this commit is expected to rebuild the same
-two layouts; that is not yet shown, since one `make signoff` from a clean
-checkout has so far run only at 1258f0c
-(`make_signoff_1`, 3 hours 55 minutes), where the top still missed hold by
-3.9 ps on one endpoint and slew on three pins. No release has been made.
+Version 1.0. `signoff run` gives SIGNOFF PASS on `dem_tile` (run
+`tile_route_3`) and on `dem_top` (run `top_eco_1`), and every own check
+passes on those layouts (`own_checks_3`): scan shift on both levels, flat
+timing at SS and FF in both modes, the power ratios, the floorplan,
+utilization and SLVT checks, and the four-state reset simulation on the RTL
+and the final netlists. `signoff/pending` is empty. The tile's figures come
+from the layout of commit 1258f0c, the top's from the ECO stage of commit
+45ad3d8 on the routed top of commit 1258f0c. Between those commits and this
+one only the ECO stage, the hand-off views' on-chip variation script, the
+order of the sign-off runs in `make signoff` and the documents changed,
+and the stages before the ECO repeat exactly at their pinned thread
+counts. The release run of version 1.0 is `make signoff signoff_flags='--release --record'` from a clean
+checkout of this commit; its record is `runs/release_1_0.rst`, and until it
+has passed the design is not released. What stays open is listed under
+Open items below.
 
 ## Targets and results
 
@@ -120,10 +121,11 @@ and Python 3 with NumPy and pytest.
 Nothing stands in `signoff/pending`. What is not signed off or not yet
 shown:
 
-- One `make signoff` from a clean checkout has not run at the commit whose
-  ECO closes the top; the top's PASS comes from its ECO stage run on the
-  routed top of the clean run at 1258f0c (`top_eco_1`). Release 1.0 waits
-  for that run.
+- The release run from a clean checkout of this commit
+  (`runs/release_1_0.rst`) is the first `make signoff` that includes the
+  ECO stage that closes the top; until it passes, the top's PASS comes from
+  that stage run on the routed top of the clean run at 1258f0c
+  (`top_eco_1`).
 - Hold buffers cannot be added after routing: the detailed route over the
   whole die that they need did not converge on the top (359 violations
   after two 20-minute iterations). The ECO closes hold and slew by
