@@ -290,7 +290,8 @@ xcheck:
 tile_cores ?= 5
 top_cores ?= 8
 # signoff_flags=--record writes each level's figures into runs/signoff.csv;
-# signoff_flags='--release --record' applies the release bars as well
+# signoff_flags=--release applies the release bars instead (signoff refuses
+# the two together, since a release compares its figures with the record)
 signoff_flags ?=
 
 .PHONY: signoff signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-own

@@ -350,8 +350,8 @@ and the run or check that answers it.
      - ``make signoff`` ran the two layouts, the two sign-off runs and the own checks one after another, about seven hours, and the layouts' thread counts were not fixed, so a rebuild did not repeat the recorded layouts.
      - medium
      - The tile's sign-off runs beside the top's layout and the own checks beside the top's sign-off, within the machine's 15 threads, and the layouts are built on 5 and 8 threads, the counts of the recorded runs.
-     - the clean ``make signoff`` of run ``make_signoff_1``
-     - passed: 3 hours 55 minutes from a clean checkout of commit 1258f0c; not yet repeated at the ECO commit
+     - the clean ``make signoff`` of runs ``make_signoff_1`` and ``release_1_0``
+     - passed: 3 hours 55 minutes from a clean checkout of commit 1258f0c; at the release commit 13064ff, 3 hours 45 minutes to the last verdict, both levels SIGNOFF PASS with the release bars (``release_1_0``)
    * - 45
      - The rebuilt top came out of routing with one hold endpoint 3.9 ps short at FF and three hold buffers, added by global route's repair after the flow's last slew repair, over the 320 ps slew limit at SS. A hold buffer and four sized drivers in the ECO needed a detailed route over the whole die, which stood at 359 violations after two iterations of 20 minutes.
      - high

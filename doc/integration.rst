@@ -269,5 +269,7 @@ integration:
   2.6 ps worse than flat.
 - The SRAM model is typical only and has no power data; the SRAM's share
   of power and IR drop is an estimate.
-- No release has been made; the figures above are from the runs named, not
-  from one clean ``make signoff`` at the ECO's commit.
+- Version 1.0 is released at commit 13064ff (tag ``v1.0``): one clean
+  ``make signoff`` there rebuilt the layouts of the runs named above byte
+  for byte, and both levels passed sign-off with the release bars
+  (``release_1_0``).

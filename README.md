@@ -14,28 +14,25 @@ register port on a 250 MHz fabric clock and the input and output pipelines.
 The routed top, with the eight tiles in a column and the four SRAMs in the
 west strip, is in `runs/dem_top_routed.png`.
 
-Version 1.0. `signoff run` gives SIGNOFF PASS on `dem_tile` (run
-`tile_route_3`) and on `dem_top` (run `top_eco_1`), and every own check
-passes on those layouts (`own_checks_3`): scan shift on both levels, flat
-timing at SS and FF in both modes, the power ratios, the floorplan,
-utilization and SLVT checks, and the four-state reset simulation on the RTL
-and the final netlists. `signoff/pending` is empty. The tile's figures come
-from the layout of commit 1258f0c, the top's from the ECO stage of commit
-45ad3d8 on the routed top of commit 1258f0c. Between those commits and this
-one only the ECO stage, the hand-off views' on-chip variation script, the
-order of the sign-off runs in `make signoff` and the documents changed,
-and the stages before the ECO repeat exactly at their pinned thread
-counts. The release run of version 1.0 is `make signoff signoff_flags='--release --record'` from a clean
-checkout of this commit; its record is `runs/release_1_0.rst`, and until it
-has passed the design is not released. What stays open is listed under
-Open items below.
+Version 1.0, released at commit 13064ff (tag `v1.0`). `make signoff` from a
+clean checkout of that commit rebuilt both levels, and `signoff run
+--release` gave SIGNOFF PASS on `dem_tile` and on `dem_top`; every own check
+passed on those layouts: scan shift on both levels, flat timing at SS and FF
+in both modes, the power ratios, the floorplan, utilization and SLVT checks,
+and the four-state reset simulation on the RTL and the final netlists (run
+`release_1_0`). `signoff/pending` is empty. The release build's layouts are
+byte for byte those of `tile_route_3` and `top_eco_1`, so the figures below,
+which name those runs, are the release's; `runs/release_1_0.rst` lists them
+again as the release run read them. What stays open is listed under Open
+items below.
 
 ## Targets and results
 
 Figures name the run whose record in `runs/` gives them. The tile's come
-from `tile_route_3`, built again unchanged inside `make_signoff_1`; the
-top's from `top_eco_1`, the ECO stage of commit 45ad3d8 on the routed top
-of `top_route_4`.
+from `tile_route_3`, built again unchanged inside `make_signoff_1` and in
+the release run; the top's from `top_eco_1`, the ECO stage of commit
+45ad3d8 on the routed top of `top_route_4`, built again unchanged in the
+release run. Every figure here equals the release run's (`release_1_0`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -82,8 +79,11 @@ both levels, flat timing across the hierarchy at SS and FF in both modes, the
 idle and partial power ratios, the floorplan, utilization and SLVT checks,
 and the four-state reset simulation on the RTL and on the final netlists. It
 took 3 hours 55 minutes from a clean checkout on the 15-thread machine
-(`make_signoff_1`); `make signoff signoff_flags=--record` also writes each
-level's figures into `runs/signoff.csv`.
+(`make_signoff_1`), and 3 hours 45 minutes to the last verdict for the
+release (`release_1_0`). `make signoff signoff_flags=--record` also writes
+each level's figures into `runs/signoff.csv`, and `make signoff
+signoff_flags=--release` applies the release bars; `signoff run` refuses
+the two flags together.
 
 The flow is driven by make, one block at a time, by stage: `synth`,
 `floorplan`, `global-place`, `place`, `repair`, `cts`, `grt`, `route`,
@@ -121,11 +121,11 @@ and Python 3 with NumPy and pytest.
 Nothing stands in `signoff/pending`. What is not signed off or not yet
 shown:
 
-- The release run from a clean checkout of this commit
-  (`runs/release_1_0.rst`) is the first `make signoff` that includes the
-  ECO stage that closes the top; until it passes, the top's PASS comes from
-  that stage run on the routed top of the clean run at 1258f0c
-  (`top_eco_1`).
+- The release run's `make signoff` was given `--release --record`, which
+  `signoff run` refuses; its two sign-off runs were then started by hand on
+  the same build with `--release` alone, the commands of make's targets
+  (`runs/release_1_0.rst`). The tagged commit's Makefile comment and README
+  still name the refused pair.
 - Hold buffers cannot be added after routing: the detailed route over the
   whole die that they need did not converge on the top (359 violations
   after two 20-minute iterations). The ECO closes hold and slew by
