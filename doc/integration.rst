@@ -262,11 +262,12 @@ Both levels pass sign-off: the tile in run ``tile_route_3`` and the top in
 run ``top_eco_1``, and ``signoff/pending`` is empty. What remains open for
 integration:
 
-- The tile's Liberty views read setup into the tile up to 35.5 ps better
-  and hold out of it about 10 ps better than flat timing (``own_checks_3``),
-  on paths with over 700 ps and 86 ps of slack, because their delay arcs
-  are nominal and their clock edge ideal. Hold into the tile is read up to
-  2.6 ps worse than flat.
+- The tile's Liberty views read setup into the tile up to 35.5 ps (FF)
+  and 53.7 ps (SS) better, and hold out of it up to 10.3 ps (FF) and
+  18.4 ps (SS) better than flat timing (``own_checks_3``, ``release_1_0``),
+  on paths with at least 231 ps and 84 ps of flat slack, because their
+  delay arcs are nominal and their clock edge ideal. Hold into the tile is
+  read up to 2.6 ps (FF) and 22.8 ps (SS) worse than flat.
 - The SRAM model is typical only and has no power data; the SRAM's share
   of power and IR drop is an estimate.
 - Version 1.0 is released at commit 13064ff (tag ``v1.0``): one clean

@@ -146,5 +146,61 @@ and is equal to the one given there (which names ``tile_route_3``,
 Hand-off views
 --------------
 
-``make handoff`` on this build: see the section below, written when it had
-run.
+``make handoff`` on the release build, after the two sign-off runs: 14 min
+22 s, exit 0. Each level's manifest names commit 13064ff, a clean checkout,
+and the final database with its sha1. Each view's on-chip variation grew
+the check arcs by at most 25.8, 18.9 and 15.0 ps (tile) and 41.6, 28.9 and
+21.8 ps (top) at SS, TT and FF, as in ``own_checks_3``. The read-back:
+
+.. code-block:: text
+
+   lef: dem_tile 116.316 x 54.000 um, 152 pins, 1 power, 1 ground
+   gds: dem_tile 116.316 x 54.000 um, 161 cells, 150 kit cells, empty none
+   dem_tile slow func: 26762 instances, unannotated 0, clocks clk_core, setup 8.8 ps, hold 32.3 ps
+   dem_tile typ func: 26762 instances, unannotated 0, clocks clk_core, setup 270.6 ps, hold 19.3 ps
+   dem_tile fast func: 26762 instances, unannotated 0, clocks clk_core, setup 401.6 ps, hold 10.6 ps
+   dem_tile slow supply: 26762 instances, ports 152, supplies VDD VSS
+   lef: dem_top 154.450 x 558.360 um, 606 pins, 1 power, 1 ground
+   gds: dem_top 154.450 x 558.360 um, 237 cells, 204 kit cells, empty fakeram_256x64
+   dem_top slow func: 11612 instances, unannotated 0, clocks clk_ahb clk_core, setup 74.0 ps, hold 27.5 ps
+   dem_top typ func: 11612 instances, unannotated 0, clocks clk_ahb clk_core, setup 309.6 ps, hold 14.4 ps
+   dem_top fast func: 11612 instances, unannotated 0, clocks clk_ahb clk_core, setup 380.0 ps, hold 3.5 ps
+   dem_top slow supply: 11612 instances, ports 606, supplies VDD VSS, 8 ties on cells whose Liberty has no supply pins (fakeram_256x64)
+   READBACK PASS
+
+(The shift and flow modes of each level were read back as well; lines
+shortened here.)
+
+``make handoff-boundary`` on these views (286 s) compared the top's worst
+paths across the tile's edge, timed with the tile's Liberty view, with flat
+timing (view minus flat):
+
+.. code-block:: text
+
+   largest difference slow hold into: -22.8 ps
+   largest difference slow hold out: +18.4 ps
+   largest difference slow setup into: +53.7 ps
+   largest difference slow setup out: +4.7 ps
+   largest difference fast hold into: -2.6 ps
+   largest difference fast hold out: +10.3 ps
+   largest difference fast setup into: +35.5 ps
+   largest difference fast setup out: +1.8 ps
+   BOUNDARY DONE
+
+The fast corner's figures are those of ``own_checks_3``, which did not
+record the slow corner's. At SS the view reads setup into the tile up to
+53.7 ps better than flat timing (the reset path into channel 7's tile:
+285.0 ps by the view, 231.3 ps flat) and hold out of it up to 18.4 ps
+better, on a path with 84.2 ps of flat slack; hold into the tile is read
+up to 22.8 ps worse, on the safe side.
+
+Second make signoff on the release build
+----------------------------------------
+
+``make signoff signoff_flags=--release`` was started again on the release
+build after the Makefile's comment was corrected, to get one make that
+ends with both verdicts. No layout stage was rebuilt; every own check
+passed again, and the tile's sign-off gave SIGNOFF PASS dem_tile (28
+passed). The machine was replaced while the top's sign-off was running, and
+its build and log were lost with it, so that run has no verdict for the
+top. The exit-0 make from a clean checkout is the run ``release_1_0_rerun``.

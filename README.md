@@ -130,10 +130,11 @@ shown:
   whole die that they need did not converge on the top (359 violations
   after two 20-minute iterations). The ECO closes hold and slew by
   threshold swaps only, which reach a few picoseconds.
-- The tile's hand-off views read setup into the tile up to 35.5 ps better
-  and hold out of it about 10 ps better than flat timing, on paths with
-  over 700 ps and 86 ps of slack; their delay arcs are nominal and their
-  clock edge ideal (`own_checks_3`).
+- The tile's hand-off views read setup into the tile up to 35.5 ps (FF)
+  and 53.7 ps (SS) better, and hold out of it up to 10.3 ps (FF) and
+  18.4 ps (SS) better than flat timing, on paths with at least 231 ps and
+  84 ps of flat slack; their delay arcs are nominal and their clock edge
+  ideal (`own_checks_3`, `release_1_0`).
 - `clk_ahb` keeps the tree that the builder makes with the compute clock's
   taps, and its gated registers sit about 120 ps after its free ones; a
   second tree call for it alone stops with CTS-0065.
