@@ -273,4 +273,5 @@ integration:
 - Version 1.0 is released at commit 13064ff (tag ``v1.0``): one clean
   ``make signoff`` there rebuilt the layouts of the runs named above byte
   for byte, and both levels passed sign-off with the release bars
-  (``release_1_0``).
+  (``release_1_0``). A later clean ``make signoff`` on another machine
+  gave the same verdicts and figures (``release_1_0_rerun``).

@@ -8,8 +8,8 @@ standard-cell area. A dash means that the stage was not reached or the figure
 was not measured. Each run has a record beside this file, and so do the
 first mutant draw (``mutants_1``), the project's own checks
 (``own_checks_1`` to ``own_checks_3``), the first ``make signoff`` from a
-clean checkout (``make_signoff_1``) and the release run
-(``release_1_0``). From ``tile_route_1`` on, WNS, TNS and hold are the
+clean checkout (``make_signoff_1``) and the release runs
+(``release_1_0``, ``release_1_0_rerun``). From ``tile_route_1`` on, WNS, TNS and hold are the
 sign-off run's, DRC counts the router's violations and the deck's judged
 markers, and area is the placed standard-cell area without fill and taps;
 a stage marked "(flow)" gives the flow's own figures instead, from global
@@ -210,6 +210,28 @@ worst slack at global route less the routed one, for the tile.
    * - ``release_1_0``
      - top
      - clean rebuild of 13064ff, ECO swaps, sign-off with the release bars
+     - +74.0
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 1,625
+     - 2,183
+     - -
+   * - ``release_1_0_rerun``
+     - tile
+     - clean rebuild of 7c39992 on a new machine, sign-off with the release bars
+     - +8.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 3,558
+     - 1,553
+     - 11.4
+   * - ``release_1_0_rerun``
+     - top
+     - clean rebuild of 7c39992 on a new machine, ECO swaps, sign-off with the release bars
      - +74.0
      - 0
      - +3.5

@@ -23,8 +23,11 @@ and the four-state reset simulation on the RTL and the final netlists (run
 `release_1_0`). `signoff/pending` is empty. The release build's layouts are
 byte for byte those of `tile_route_3` and `top_eco_1`, so the figures below,
 which name those runs, are the release's; `runs/release_1_0.rst` lists them
-again as the release run read them. What stays open is listed under Open
-items below.
+again as the release run read them. A second clean checkout, on a new
+machine, ran `make signoff signoff_flags=--release` to exit 0 in 1 hour 50
+minutes, with both SIGNOFF PASS verdicts, every own check passed and every
+figure unchanged (`release_1_0_rerun`). What stays open is listed under
+Open items below.
 
 ## Targets and results
 
@@ -79,8 +82,9 @@ both levels, flat timing across the hierarchy at SS and FF in both modes, the
 idle and partial power ratios, the floorplan, utilization and SLVT checks,
 and the four-state reset simulation on the RTL and on the final netlists. It
 took 3 hours 55 minutes from a clean checkout on the 15-thread machine
-(`make_signoff_1`), and 3 hours 45 minutes to the last verdict for the
-release (`release_1_0`). `make signoff signoff_flags=--record` also writes
+(`make_signoff_1`), 3 hours 45 minutes to the last verdict for the
+release (`release_1_0`), and 1 hour 50 minutes on a faster machine of the
+same size (`release_1_0_rerun`). `make signoff signoff_flags=--record` also writes
 each level's figures into `runs/signoff.csv`, and `make signoff
 signoff_flags=--release` applies the release bars; `signoff run` refuses
 the two flags together.
@@ -125,7 +129,8 @@ shown:
   `signoff run` refuses; its two sign-off runs were then started by hand on
   the same build with `--release` alone, the commands of make's targets
   (`runs/release_1_0.rst`). The tagged commit's Makefile comment and README
-  still name the refused pair.
+  still name the refused pair. The later make with `--release` alone ran to
+  exit 0 (`release_1_0_rerun`).
 - Hold buffers cannot be added after routing: the detailed route over the
   whole die that they need did not converge on the top (359 violations
   after two 20-minute iterations). The ECO closes hold and slew by
