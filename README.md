@@ -103,7 +103,9 @@ commit and run, and reads every view back.
 Tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform in
 `$FLOW_HOME`, Yosys, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog,
-and Python 3 with NumPy and pytest.
+and Python 3 with NumPy and pytest. `.ci/run` installs pytest for the
+`python3` that PATH gives: by pip, or from Debian's `python3-pytest` where
+that Python refuses pip.
 
 ## Repository
 
