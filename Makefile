@@ -224,6 +224,16 @@ check-flow: $(results)/3_3_place_gp.odb
 check-floorplan: $(results)/3_3_place_gp.odb
 	$(orfs) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$<
 
+# hold buffers of a stage by path class and clock relation, timed at FF
+hold_stage ?= 5_1_grt
+.PHONY: hold-class
+hold-class:
+	mkdir -p $(work)/hold_class
+	$(orfs) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/scripts/hold_class/hold_class.tcl RUN_LOG_NAME_STEM=hold_class \
+	  CLASS_ODB=$(results)/$(hold_stage).odb CLASS_SDC=$(CURDIR)/constraints/$(BLOCK)_func.sdc \
+	  CLASS_OUT=$(work)/hold_class/$(BLOCK)_$(hold_stage).csv
+	python3 scripts/hold_class/summary.py $(BLOCK)=$(work)/hold_class/$(BLOCK)_$(hold_stage).csv
+
 # The top is not placed in ci, so its early run reads the synthesized netlist.
 # The tile's views have no scan arcs until its chains are stitched after
 # placement, and the top's false paths on its scan ports would then match
