@@ -1,2 +1,3 @@
+source [file dirname [info script]]/clock_skew.tcl
 source $::env(PROJECT_FLOW)/chain_order.tcl
 source $::env(PROJECT_FLOW)/cts_repair.tcl
