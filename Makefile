@@ -17,7 +17,7 @@ stamps = $(build)/stamps
 
 rtl = $(wildcard rtl/*.sv rtl/common/*.sv rtl/$(patsubst dem_%,%,$(BLOCK))/*.sv)
 sdc = $(wildcard constraints/$(BLOCK)_*.sdc)
-late_flow = flow/lib/backend.mk flow/lib/clock_tree.tcl flow/lib/cts_repair.tcl \
+late_flow = flow/lib/backend.mk flow/lib/clock_tree.tcl flow/lib/cts_repair.tcl flow/lib/hold_repair.tcl \
   $(wildcard flow/$(BLOCK)/backend.mk flow/$(BLOCK)/clock_*.tcl flow/$(BLOCK)/route_*.tcl flow/$(BLOCK)/final_*.tcl)
 ifeq ($(BLOCK),dem_tile)
 late_flow += flow/lib/chain_order.tcl

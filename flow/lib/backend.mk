@@ -12,3 +12,7 @@ export SETUP_SLACK_MARGIN = 5
 # once routed, so slews and loads are repaired with a margin.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# global route
+# Hold is repaired there with the kit's hold buffers as after the tree.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/lib/hold_repair.tcl

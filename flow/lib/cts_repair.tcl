@@ -11,6 +11,7 @@ if { [info exists ::env(BLOCK_SDC_FLOW)] } {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(PROJECT_FLOW)/hold_repair.tcl
 repair_timing_helper
 
 detailed_placement
