@@ -197,7 +197,7 @@ $(final_results)/$(BLOCK)_%.lib: $(stamps)/abstract
 ifeq ($(BLOCK),dem_top)
 tile_build = $(work)/dem_tile/results/asap7/dem_tile/eco
 tile_views ?= $(tile_build)
-tile_view_files = $(tile_views)/dem_tile.lef $(addprefix $(tile_views)/dem_tile_,slow.lib typ.lib fast.lib)
+tile_view_files = $(tile_views)/dem_tile.lef $(addprefix $(tile_views)/dem_tile_,slow.lib typ.lib fast.lib slow.latency)
 orfs += TILE_VIEWS=$(tile_views)
 $(stamps)/synth: $(tile_view_files)
 # The tile's layout is merged into the top's GDS, which is written again

@@ -29,19 +29,22 @@ proc clocked_arrivals { pins } {
   return $arrivals
 }
 
+# the tile's port registers' mean clock latency at SS, written with its views
 proc tile_latency { } {
   foreach file $::env(SLOW_LIB_FILES) {
     if { ![string match *dem_tile* [file tail $file]] } {
       continue
     }
-    set text [read [set channel [open $file]]]
-    close $channel
-    set values {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      regexp "pin\\(\"?clk_core\"?\\).*?timing_type : $type;.*?cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value
-      lappend values $value
+    set name [file rootname $file].latency
+    if { ![file readable $name] } {
+      utl::error FLW 985 "no port register latency $name beside the tile's slow view"
     }
-    return [mean $values]
+    set latency [string trim [read [set channel [open $name]]]]
+    close $channel
+    if { ![string is double -strict $latency] } {
+      utl::error FLW 986 "$name holds no latency"
+    }
+    return $latency
   }
   utl::error FLW 984 "no slow view of the tile in SLOW_LIB_FILES"
 }

@@ -20,3 +20,32 @@ if { $built } {
 set library [file rootname [file tail $::env(VIEW_LIB)]]
 write_timing_model -library_name $library -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIB)
 utl::info FLW 960 "$library written from [file tail $::env(VIEW_ODB)] with corner $::env(CORNERS)"
+
+# port registers' clock latency
+# The top clocks its own port registers to meet the tile's, and the views'
+# clock tree paths span every register, so the mean latency of the registers
+# on port paths is written beside the view.
+set port_registers {}
+set inputs [all_inputs -no_clocks]
+foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set start [get_property $path startpoint]
+  if { [get_cells -quiet -of_objects $start] ne "" } {
+    dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
+  }
+}
+set latencies {}
+foreach name [dict keys $port_registers] {
+  set clock_pin [get_pins $name/CLK]
+  lappend latencies [expr { ([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2 }]
+}
+if { [llength $latencies] == 0 } {
+  utl::error FLW 934 "no register on a port path of $::env(DESIGN_NAME)"
+}
+set latency [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]
+set channel [open [file rootname $::env(VIEW_LIB)].latency w]
+puts $channel [format %.3f $latency]
+close $channel
+utl::info FLW 935 "[llength $latencies] port registers, mean clock latency [format %.1f $latency] ps"
