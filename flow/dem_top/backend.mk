@@ -20,3 +20,7 @@ export GDS_ALLOW_EMPTY = fakeram_256x64
 
 # the flow's own additions to the constraints, read again after the tree
 export BLOCK_SDC_FLOW = $(TOP_FLOW)/clock_constraints.tcl
+
+# global route
+# Hold is repaired as after the tree, in two passes.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_hold.tcl

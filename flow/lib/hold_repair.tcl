@@ -28,6 +28,17 @@ proc repair_timing_helper { args } {
   set_dont_use $hold_cells
   log_cmd repair_timing -setup {*}$margins {*}$moves {*}$args -verbose
   unset_dont_use $hold_cells
-  log_cmd repair_timing -hold {*}$margins {*}$args -verbose
+  if { [info commands ::hold_uncertainty] eq "" } {
+    log_cmd repair_timing -hold {*}$margins {*}$args -verbose
+  } else {
+    # functional paths against the extra uncertainty, then the shift paths
+    set test_ports [get_ports {scan_en test_mode}]
+    set_case_analysis 0 $test_ports
+    log_cmd repair_timing -hold {*}$margins {*}$args -verbose
+    unset_case_analysis $test_ports
+    hold_uncertainty 0
+    log_cmd repair_timing -hold {*}$margins {*}$args -verbose
+    hold_uncertainty 1
+  }
   set_dont_use $hold_cells
 }
