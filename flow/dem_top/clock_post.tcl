@@ -73,5 +73,6 @@ foreach entry $::sram_clocks {
 }
 
 source $::env(TOP_FLOW)/clock_trim.tcl
+source $::env(TOP_FLOW)/clock_ahb.tcl
 source $::env(TOP_FLOW)/clock_chains.tcl
 source $::env(PROJECT_FLOW)/cts_repair.tcl
