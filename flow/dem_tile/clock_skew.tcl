@@ -45,8 +45,9 @@ $clock_pin connect $net
 # of them was 51.1 ps early at SS. Delay stages trim the advance back to at
 # most ACTIVE_GATE_ADVANCE.
 set stages 0
+set stage_cells {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 while { $advance > $::env(ACTIVE_GATE_ADVANCE) } {
-  set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] clock_active_delay_$stages]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $stage_cells 0]] clock_active_delay_$stages]
   lassign [$gate getLocation] x y
   $stage setLocation $x $y
   $stage setPlacementStatus PLACED
@@ -57,7 +58,15 @@ while { $advance > $::env(ACTIVE_GATE_ADVANCE) } {
   $clock_pin disconnect
   $clock_pin connect $output
   incr stages
-  estimate_parasitics -placement
-  set advance [expr { $tap_arrival - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise] }]
+
+  # the fastest stage that trims enough
+  foreach cell $stage_cells {
+    $stage swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set advance [expr { $tap_arrival - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise] }]
+    if { $advance <= $::env(ACTIVE_GATE_ADVANCE) } {
+      break
+    }
+  }
 }
 utl::info FLW 933 "active bank gate moved from [$tap getName] to [$net getName] behind $stages delay stages, [format %.1f $advance] ps ahead at SS"
