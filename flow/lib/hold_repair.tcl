@@ -32,10 +32,12 @@ proc repair_timing_helper { args } {
     log_cmd repair_timing -hold {*}$margins {*}$args -verbose
   } else {
     # functional paths against the extra uncertainty, then the shift paths
-    set test_ports [get_ports {scan_en test_mode}]
-    set_case_analysis 0 $test_ports
+    # The scan enable held at 0 leaves the scan inputs timed, so they are
+    # left out by name.
+    set scan_inputs [get_pins -of_objects [all_registers -cells] -filter "name == SI"]
+    set_false_path -hold -to $scan_inputs
     log_cmd repair_timing -hold {*}$margins {*}$args -verbose
-    unset_case_analysis $test_ports
+    unset_path_exceptions -hold -to $scan_inputs
     hold_uncertainty 0
     log_cmd repair_timing -hold {*}$margins {*}$args -verbose
     hold_uncertainty 1
