@@ -87,6 +87,13 @@ proc second_of { name } {
 }
 
 set step [expr { [info exists ::env(CHAIN_ARRIVAL_STEP)] ? double($::env(CHAIN_ARRIVAL_STEP)) : 20.0 }]
+set all_arrivals {}
+foreach inst [$block getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] } {
+    lappend all_arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+  }
+}
+set block_mean [expr { [tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals] }]
 set reordered 0
 set dropped 0
 foreach entry $::env(SCAN_CHAINS) {
@@ -164,6 +171,35 @@ foreach entry $::env(SCAN_CHAINS) {
     if { [llength $ordered] != [llength $members] } {
       utl::error FLW 963 "chain $index has [llength $ordered] flops ordered of [llength $members]"
     }
+    # chain tail
+    # The last flop drives scan_out and so counts as a port register, which
+    # must sit near the mean clock arrival, while the order would end the
+    # chain on its earliest leaf. The flop nearest scan_out among those
+    # within 10 ps of the mean at SS, and outside any synchronizer, ends it.
+    lassign [[$block findBTerm $scan_out] getAvgXY] found out_x out_y
+    set best ""
+    foreach inst $ordered {
+      set name [$inst getName]
+      if { [second_of $name] ne "" || [dict exists $held $name] } {
+        continue
+      }
+      set arrival [get_property [get_pins "$name/CLK"] arrival_max_rise]
+      if { abs($arrival - $block_mean) > 10.0 } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr { abs($x - $out_x) + abs($y - $out_y) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      utl::error FLW 966 "chain $index has no flop within 10 ps of the mean clock arrival"
+    }
+    set position [lsearch -exact $ordered $best]
+    set ordered [concat [lreplace $ordered $position $position] [list $best]]
+
     if { [second_of [[lindex $ordered end] getName]] ne "" } {
       utl::error FLW 964 "chain $index would end on [[lindex $ordered end] getName]"
     }
