@@ -176,7 +176,9 @@ foreach entry $::env(SCAN_CHAINS) {
     # must sit near the mean clock arrival, while the order would end the
     # chain on its earliest leaf. The flop nearest scan_out among those
     # within 10 ps of the mean at SS, and outside any synchronizer, ends it.
-    lassign [[$block findBTerm $scan_out] getAvgXY] found out_x out_y
+    set out_box [[$block findBTerm $scan_out] getBBox]
+    set out_x [expr { ([$out_box xMin] + [$out_box xMax]) / 2 }]
+    set out_y [expr { ([$out_box yMin] + [$out_box yMax]) / 2 }]
     set best ""
     foreach inst $ordered {
       set name [$inst getName]
