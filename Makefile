@@ -17,7 +17,7 @@ stamps = $(build)/stamps
 
 rtl = $(wildcard rtl/*.sv rtl/common/*.sv rtl/$(patsubst dem_%,%,$(BLOCK))/*.sv)
 sdc = $(wildcard constraints/$(BLOCK)_*.sdc)
-late_flow = flow/lib/backend.mk flow/lib/clock_tree.tcl flow/lib/cts_repair.tcl \
+late_flow = flow/lib/backend.mk flow/lib/clock_tree.tcl flow/lib/cts_repair.tcl flow/lib/hold_repair.tcl \
   $(wildcard flow/$(BLOCK)/backend.mk flow/$(BLOCK)/clock_*.tcl flow/$(BLOCK)/route_*.tcl flow/$(BLOCK)/final_*.tcl)
 ifeq ($(BLOCK),dem_tile)
 late_flow += flow/lib/chain_order.tcl
@@ -197,7 +197,7 @@ $(final_results)/$(BLOCK)_%.lib: $(stamps)/abstract
 ifeq ($(BLOCK),dem_top)
 tile_build = $(work)/dem_tile/results/asap7/dem_tile/eco
 tile_views ?= $(tile_build)
-tile_view_files = $(tile_views)/dem_tile.lef $(addprefix $(tile_views)/dem_tile_,slow.lib typ.lib fast.lib)
+tile_view_files = $(tile_views)/dem_tile.lef $(addprefix $(tile_views)/dem_tile_,slow.lib typ.lib fast.lib slow.latency)
 orfs += TILE_VIEWS=$(tile_views)
 $(stamps)/synth: $(tile_view_files)
 # The tile's layout is merged into the top's GDS, which is written again
