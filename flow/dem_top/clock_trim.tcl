@@ -1,6 +1,6 @@
 # delay chain trim
-# The top's port registers must meet the tiles' own port registers, which
-# sit between the tile's shortest and longest clock path of its slow view.
+# The top's port registers must meet the tiles' own port registers, whose
+# mean clock latency at SS the tile writes beside its slow view.
 # The chain ahead of the register root is lengthened or shortened until the
 # mean arrival of the port registers is nearest that point, and a chain
 # ahead of the earlier head until both strips' port registers agree.
