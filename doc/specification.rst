@@ -1,7 +1,7 @@
 Coffeeberry-DEM specification
 =============================
 
-Version 1.0.
+Version 1.1.
 
 The block is an eight-channel dynamic-element-matching (DEM) encoder for
 mixing-mode RF-DACs, built on ASAP7 for a compute clock of 983.04 MHz. Each
@@ -479,8 +479,8 @@ drives only the clock gate of that row's feeder or driver registers, so the
 builds the leaf trees below the taps and the gated nets under them, without
 an insertion-delay target. After the tree, the delay chain is trimmed until
 the port registers' mean arrival meets the tile's port registers, taken as
-the tile's clock pin arrival plus the mean of the shortest and longest clock
-path of its slow view, and a second chain ahead of the nearer strip's head
+the tile's clock pin arrival plus its port registers' mean clock latency at
+SS, which the tile writes beside its slow view, and a second chain ahead of the nearer strip's head
 brings the two strips together. The channels have no rows, so the trunk
 crosses them without a buffer. Each SRAM clock pin is connected after the
 tree to a copy of the nearest register leaf buffer on the same net, so that
@@ -501,8 +501,19 @@ Holding the root gate and a free-branch root at the clock pin was tried
 (run ``tile_clock_1``): every such variant was slower and more skewed (388 ps
 and 41 ps at best), because the gated branch then needs a long trunk behind
 the small clock gate and the free branch sets the latency, so the builder's
-own placement is kept. Once the tree is built, each chain is ordered again
-by clock arrival in steps of 5 ps, as at the top.
+own placement is kept.
+
+Once the tile's tree is built, the active bank's gate is taken off its
+balanced tap and hung from the first net of the tree at least 50 ps ahead of
+it at SS (59.7 ps in run ``tile_route_4``). The active bank is written only
+by the copy from the shadow bank at a swap, a path with no logic between two
+gates whose clock paths part at the root buffer, about 145 ps above each
+register at FF. Balanced, the copy took two thirds of the tile's hold
+buffers (run ``hold_class_1``). Ahead, it needs none, and the tile's worst
+setup paths, which start at the active bank, gain the same time. The bank's
+registers then sit about 45 ps ahead of the mean arrival at SS, and the
+mean itself moves 13 ps earlier. Each chain is then ordered again by clock
+arrival in steps of 5 ps, as at the top.
 
 Scan
 ~~~~
@@ -514,7 +525,11 @@ rows, west to east and back, and cut into four chains of 588. The top's
 compute-domain flops are walked along vertical stripes of 5.4 um and cut into
 chains 32 to 36, and its fabric-domain flops form chain 37. A synchronizer's
 first stage is put into its chain directly before its own second stage, so
-that it drives nothing else and never ends a chain.
+that it drives nothing else and never ends a chain. The order by arrival
+would end each of the tile's chains on the early active bank, and a chain's
+last flop drives ``scan_out`` and counts as a port register. Each chain
+therefore ends on the flop nearest its ``scan_out`` pin among those within
+10 ps of the mean arrival at SS and outside any synchronizer.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -531,21 +546,43 @@ at the tile's clock tap. The top's own port budgets are the specification's:
 and 1.8 ns each way on the AHB and scan ports.
 
 Timing is repaired after the clock tree with a setup margin of 5 ps and a
-hold margin of 15 ps. At the top, the paths into the channels' port
-registers (feeders, pipes and drivers, 552 registers) are repaired against
-15 ps more hold uncertainty, because in ``top_route_3`` those were the only
-endpoints that lost more than the margin from global route to sign-off (79
-of 5,347 at FF, by up to 19 ps): the sample inputs, whose reference register
-sign-off picks at each corner apart, and paths between the pipes, feeders
-and drivers of opposite strips. The paths into the tiles are repaired
-against 17 ps more hold uncertainty, because the tile's views leave out
-the derates (12.4 ps at FF at ``swap_arm``) and see an ideal edge at the
-clock pin (4.3 ps for the 18 ps edge that the top drives). The AHB inputs
-are counted in the flow from the earliest register of ``clk_ahb``, which no
-register that sign-off picks precedes, since the fabric clock's gated
-registers sit about 120 ps after its free ones. A second tree call for
-``clk_ahb`` alone, with its gates balanced, stops with CTS-0065 in the same
-session, so that clock keeps the tree built with the compute clock's taps. On the first routed tile (run ``tile_route_2``) the
+hold margin of 15 ps, and again at global route. Setup is repaired first
+with the kit's hold buffers barred, so that no data path is buffered with a
+delay cell, and hold then with ``HB1xp67`` to ``HB4xp67`` free, which the
+platform bars with every other xp cell. ``HB4xp67`` delays 1.9 times as much
+per unit of area as ``BUFx2`` at FF (run ``tile_clock_2``).
+
+At the top, hold is repaired against more uncertainty than sign-off's on
+three kinds of functional path. The paths into the channels' port registers
+(feeders, pipes and drivers, 552 registers) take 15 ps more, because in
+``top_route_3`` those were the only endpoints that lost more than the
+margin from global route to sign-off (79 of 5,347 at FF, by up to 19 ps):
+the sample inputs, whose reference register sign-off picks at each corner
+apart, and paths between the pipes, feeders and drivers of opposite strips.
+The paths into the tiles take 17 ps more, because the tile's views leave
+out the derates (12.4 ps at FF at ``swap_arm``) and see an ideal edge at the
+clock pin (4.3 ps for the 18 ps edge that the top drives). The paths into
+the SRAMs take 40 ps more, because their clock pins join the tree after it
+is built and came out later once routed. The shift paths between
+neighbours on a chain lose none of this, so the top repairs hold in two
+passes: the functional paths with the extra uncertainty and the scan inputs
+excepted, then every path with sign-off's 8 ps. In one pass the extra 15 ps
+took a buffer into each of 389 scan inputs whose two registers share a leaf
+net (run ``hold_class_1``).
+
+``clk_ahb``'s tree is built in the same call as the compute clock's, which
+balances none of its two gated branches: its 52 gated registers sat about
+55 ps at FF (120 ps at SS) after its 54 free ones. Once the tree is built,
+each free leaf net gets delay stages ahead of its free registers until their
+mean arrival meets the gated registers' (three stages at SS in
+``top_route_5``). The AHB inputs are still counted in the flow from the
+earliest register of ``clk_ahb``, which no register that sign-off picks
+precedes, and that register now lies within a few picoseconds of the rest.
+Before the stages each AHB input took six ``BUFx2`` for hold. A second tree
+call for ``clk_ahb`` alone, with its gates balanced, stops with CTS-0065 in
+the same session.
+
+On the first routed tile (run ``tile_route_2``) the
 worst setup slack at SS was +16.1 ps after global placement, met with the
 margin after the tree, +5.2 ps at global route and -5.1 ps once routed and
 extracted, so detailed routing took 10.3 ps from the worst paths. These run
