@@ -99,10 +99,163 @@ proc result { name scope } {
     $srams $annotated $pins]
 }
 
+# clock network
+# The tree is traced from the clock ports through buffers, inverters and
+# clock gates, and every cell that it reaches is classed by its own timing
+# arcs. The tiles and SRAMs end the trace. Any other cell on a clock net, or a
+# register that the trace misses, is counted and fails the check.
+set block_masters {dem_tile fakeram_256x64}
+set pin_roles [dict create]
+
+proc pin_role { pin } {
+  global block_masters pin_roles
+  set cell [sta::Instance_liberty_cell [sta::Pin_instance $pin]]
+  if { $cell eq "NULL" } {
+    return unknown
+  }
+  set port [sta::LibertyPort_name [sta::Pin_liberty_port $pin]]
+  set key [sta::LibertyCell_name $cell]/$port
+  if { [dict exists $pin_roles $key] } {
+    return [dict get $pin_roles $key]
+  }
+  set arcs {}
+  foreach arc_set [sta::LibertyCell_timing_arc_sets $cell] {
+    if { [sta::LibertyPort_name [sta::TimingArcSet_from $arc_set]] eq $port } {
+      lappend arcs [sta::TimingArcSet_role $arc_set]
+    }
+  }
+  if { [sta::LibertyCell_name $cell] in $block_masters } {
+    set role block
+  } elseif { [sta::LibertyCell_is_buffer $cell] || [sta::LibertyCell_is_inverter $cell] } {
+    set role buffer
+  } elseif { "Reg Clk to Q" in $arcs || "Latch En to Q" in $arcs } {
+    set role register
+  } elseif { "combinational" in $arcs && "setup" in $arcs } {
+    set role gate
+  } else {
+    set role unknown
+  }
+  dict set pin_roles $key $role
+  return $role
+}
+
+proc clock_network {} {
+  set classes [dict create buffer {} gate {} register {} block {} unknown {}]
+  set roles [dict create]
+  set drivers {}
+  foreach clock [all_clocks] {
+    lappend drivers {*}[get_property $clock sources]
+  }
+  for { set index 0 } { $index < [llength $drivers] } { incr index } {
+    set pins [sta::Pin_connected_pin_iterator [lindex $drivers $index]]
+    while { [$pins has_next] } {
+      set pin [$pins next]
+      if { ![sta::Pin_is_load $pin] } {
+        continue
+      }
+      if { [sta::Pin_is_top_level_port $pin] } {
+        dict lappend classes unknown [get_full_name $pin]
+        continue
+      }
+      set instance [sta::Pin_instance $pin]
+      set name [get_full_name $instance]
+      set role [pin_role $pin]
+      # a second pin of one cell on the clock is a clock used as data
+      if { [dict exists $roles $name] } {
+        dict lappend classes unknown [get_full_name $pin]
+        continue
+      }
+      dict set roles $name $role
+      dict lappend classes $role [expr { $role eq "unknown" ? [get_full_name $pin] : $instance }]
+      if { $role in {buffer gate} } {
+        lappend drivers {*}[get_pins -quiet -of_objects $instance -filter "direction == output"]
+      }
+    }
+    $pins finish
+  }
+
+  set unreached {}
+  foreach register [all_registers -cells] {
+    if { ![dict exists $roles [get_full_name $register]] } {
+      lappend unreached [get_full_name $register]
+    }
+  }
+  dict set classes unreached $unreached
+  return $classes
+}
+
+proc class_power { instances } {
+  global scene
+  set sum [list 0.0 0.0 0.0 0.0]
+  foreach instance $instances {
+    set sum [lmap part $sum value [sta::instance_power $instance $scene] { expr { $part + $value } }]
+  }
+  return $sum
+}
+
+# The registers' internal power is found again with every pin but the clock
+# held still at its own duty, which leaves the clock pin's part, because the
+# clock pin's tables depend on the data state. Activities are restored after,
+# so the next copy's read starts from the state that it had before.
+proc clock_pin_power { registers } {
+  set saved {}
+  foreach register $registers {
+    foreach pin [get_pins -of_objects $register -filter "direction == input || direction == output"] {
+      if { ![get_property $pin is_register_clock] } {
+        lappend saved $pin {*}[get_property $pin activity]
+      }
+    }
+  }
+  foreach {pin density duty origin} $saved {
+    sta::set_power_pin_activity $pin 0.0 $duty
+  }
+  set internal [lindex [class_power $registers] 0]
+  foreach {pin density duty origin} $saved {
+    if { $origin in {saif vcd user} } {
+      sta::set_power_pin_activity $pin $density $duty
+    } else {
+      sta::unset_power_pin_activity $pin
+    }
+  }
+  return $internal
+}
+
+# The clock nets' switching power belongs to the cells that drive them, as
+# the timer counts it, so the wire and the register clock pins are with the
+# buffers and gates.
+proc clock_result { name } {
+  global scene clock_classes
+  lassign [class_power [dict get $clock_classes buffer]] buffer_internal buffer_switching - buffers
+  lassign [class_power [dict get $clock_classes gate]] gate_internal gate_switching - gates
+  set registers [lindex [class_power [dict get $clock_classes register]] 0]
+  set timer [lindex [sta::design_power $scene] 15]
+  set clock_pins [clock_pin_power [dict get $clock_classes register]]
+  set unknown [dict get $clock_classes unknown]
+  set unreached [dict get $clock_classes unreached]
+  if { [llength $unknown] > 0 } {
+    puts "clock network: unclassified [lrange $unknown 0 4]"
+  }
+  if { [llength $unreached] > 0 } {
+    puts "clock network: registers not reached [lrange $unreached 0 4]"
+  }
+  puts [format "CLOCK %s buffers %.6e gates %.6e registers %.6e clock_pins %.6e nets %.6e\
+    total %.6e timer %.6e buffer_cells %d gate_cells %d register_cells %d block_pins %d\
+    unclassified %d unreached %d" \
+    $name $buffers $gates $registers $clock_pins [expr { $buffer_switching + $gate_switching }] \
+    [expr { $buffers + $gates + $registers }] $timer \
+    [llength [dict get $clock_classes buffer]] [llength [dict get $clock_classes gate]] \
+    [llength [dict get $clock_classes register]] [llength [dict get $clock_classes block]] \
+    [llength $unknown] [llength $unreached]]
+}
+
+set clock_classes [clock_network]
+
 if { $::env(POWER_DESIGN) eq "dem_tile" } {
   foreach copy $::env(POWER_COPIES) {
     result $copy $::env(POWER_SCOPE)/$copy
+    clock_result $copy
   }
 } else {
   result top $::env(POWER_SCOPE)
+  clock_result top
 }

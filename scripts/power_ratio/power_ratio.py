@@ -322,6 +322,9 @@ def simulate(binary, work, name, settle, period):
 # power
 RESULT_KEYS = ("internal", "switching", "leakage", "total", "sram_internal", "sram_switching",
                "sram_leakage", "srams", "annotated", "pins")
+CLOCK_KEYS = ("buffers", "gates", "registers", "clock_pins", "nets", "total", "timer", "buffer_cells",
+              "gate_cells", "register_cells", "block_pins", "unclassified", "unreached")
+CLOCK_CLASSES = ("buffers", "gates", "registers", "clock_pins", "nets", "total")
 
 
 def power_session(args, work, name, design, saif):
@@ -374,6 +377,30 @@ def power_session(args, work, name, design, saif):
     expected = {"top"} if top else {f"g_channel[{c}].u_tile" for c in range(CHANNELS)}
     if set(results) != expected:
         raise CheckError(f"sta on {design} for run {name} gave results for {sorted(results)} ({log})")
+
+    # clock network of each copy
+    clocks = {}
+    for line in text.splitlines():
+        fields = line.split()
+        if fields[:1] != ["CLOCK"]:
+            continue
+        values = dict(zip(fields[2::2], fields[3::2]))
+        if len(fields) % 2 or tuple(values) != CLOCK_KEYS:
+            raise CheckError(f"sta on {design}: clock line not understood: {line} ({log})")
+        clocks[fields[1]] = {key: float(value) for key, value in values.items()}
+    if set(clocks) != expected:
+        raise CheckError(f"sta on {design} for run {name} gave clock lines for {sorted(clocks)} ({log})")
+    for copy, clock in clocks.items():
+        if clock["unclassified"] or clock["unreached"]:
+            raise CheckError(f"{design} {copy}: {clock['unclassified']:.0f} clock loads of no known class "
+                             f"and {clock['unreached']:.0f} registers off the clock tree ({log})")
+        if not clock["register_cells"] or not clock["buffer_cells"]:
+            raise CheckError(f"{design} {copy}: the clock trace found no tree or no registers ({log})")
+        tree = clock["buffers"] + clock["gates"]
+        if abs(tree - clock["timer"]) > 1e-3 * max(tree, clock["timer"]):
+            raise CheckError(f"{design} {copy}: the traced tree has {1e3 * tree:.4f} mW, the timer's clock "
+                             f"network {1e3 * clock['timer']:.4f} mW ({log})")
+        results[copy]["clock"] = clock
     return results
 
 
@@ -405,6 +432,19 @@ def figures(parts, args):
             "tiles": [1e3 * tiles[key]["total"] for key in sorted(tiles)],
             "annotated": min(100.0 * part["annotated"] / part["pins"] for part in copies),
         }
+
+        # clock network by level
+        clock = {"top": {key: 1e3 * top["clock"][key] for key in CLOCK_CLASSES},
+                 "tiles": {key: 1e3 * sum(tile["clock"][key] for tile in tiles.values())
+                           for key in CLOCK_CLASSES}}
+        clock["design"] = {key: clock["top"][key] + clock["tiles"][key] for key in CLOCK_CLASSES}
+        clock["top"]["cells"] = power[name]["top"]
+        clock["tiles"]["cells"] = sum(power[name]["tiles"])
+        clock["design"]["cells"] = cells
+        clock["counts"] = {level: {key: int(part["clock"][key])
+                                   for key in ("buffer_cells", "gate_cells", "register_cells")}
+                           for level, part in (("top", top), ("tile", tiles[min(tiles)]))}
+        power[name]["clock"] = clock
     return power
 
 
@@ -454,6 +494,30 @@ def report(power, windows, args, period):
         figure = power[name]
         lines.append(f"{name:<10} top {figure['top']:6.3f}  tiles {sum(figure['tiles']):7.3f}: "
                      + " ".join(f"{tile:.3f}" for tile in figure["tiles"]))
+    lines.append("")
+
+    # clock network
+    counts = power["sustained"]["clock"]["counts"]
+    lines += [
+        "Clock network in mW: buffers and inverters, clock gates and the registers' internal power, of",
+        "which the clock pins' part is found with every other register pin held at its duty. Each clock",
+        "net's switching power (wire and clock pins) is counted with its driving buffer or gate, and",
+        "shown apart as nets.",
+        f"Traced cells: top {counts['top']['buffer_cells']} buffers and inverters, "
+        f"{counts['top']['gate_cells']} gates, {counts['top']['register_cells']} registers; "
+        f"each tile {counts['tile']['buffer_cells']}, {counts['tile']['gate_cells']} and "
+        f"{counts['tile']['register_cells']}.",
+    ]
+    header = (f"{'run':<10} {'level':<7} {'buffers':>8} {'gates':>7} {'registers':>9} {'clock pins':>10} "
+              f"{'nets':>7} {'total':>8} {'cells':>8} {'share':>7}")
+    lines += [header, "-" * len(header)]
+    for name in RUNS:
+        for level in ("top", "tiles", "design"):
+            part = power[name]["clock"][level]
+            share = 100.0 * part["total"] / part["cells"] if part["cells"] > 0 else float("nan")
+            lines.append(f"{name:<10} {level:<7} {part['buffers']:8.3f} {part['gates']:7.3f} "
+                         f"{part['registers']:9.3f} {part['clock_pins']:10.3f} {part['nets']:7.3f} "
+                         f"{part['total']:8.3f} {part['cells']:8.3f} {share:6.2f}%")
     lines.append("")
     return lines
 
