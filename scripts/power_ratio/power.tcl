@@ -118,15 +118,22 @@ proc pin_role { pin } {
   if { [dict exists $pin_roles $key] } {
     return [dict get $pin_roles $key]
   }
+  if { [sta::LibertyCell_name $cell] in $block_masters } {
+    dict set pin_roles $key block
+    return block
+  }
+
+  # timing arcs from the pin
+  # The tile's timing view holds arc sets without a from port, and asking
+  # for the name of a missing port ends the session, so each is checked.
   set arcs {}
   foreach arc_set [sta::LibertyCell_timing_arc_sets $cell] {
-    if { [sta::LibertyPort_name [sta::TimingArcSet_from $arc_set]] eq $port } {
+    set from [sta::TimingArcSet_from $arc_set]
+    if { $from ne "NULL" && [sta::LibertyPort_name $from] eq $port } {
       lappend arcs [sta::TimingArcSet_role $arc_set]
     }
   }
-  if { [sta::LibertyCell_name $cell] in $block_masters } {
-    set role block
-  } elseif { [sta::LibertyCell_is_buffer $cell] || [sta::LibertyCell_is_inverter $cell] } {
+  if { [sta::LibertyCell_is_buffer $cell] || [sta::LibertyCell_is_inverter $cell] } {
     set role buffer
   } elseif { "Reg Clk to Q" in $arcs || "Latch En to Q" in $arcs } {
     set role register
