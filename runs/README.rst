@@ -7,7 +7,8 @@ at FF. Until the clock tree is built the clock is ideal. Area is the placed
 standard-cell area. A dash means that the stage was not reached or the figure
 was not measured. Each run has a record beside this file, and so do the
 first mutant draw (``mutants_1``), the project's own checks
-(``own_checks_1`` to ``own_checks_3``), the first ``make signoff`` from a
+(``own_checks_1`` to ``own_checks_3``), the clock network's share of the
+standard-cell power (``clock_power_1``), the first ``make signoff`` from a
 clean checkout (``make_signoff_1``) and the release runs
 (``release_1_0``, ``release_1_0_rerun``). From ``tile_route_1`` on, WNS, TNS and hold are the
 sign-off run's, DRC counts the router's violations and the deck's judged
