@@ -8,14 +8,17 @@ standard-cell area. A dash means that the stage was not reached or the figure
 was not measured. Each run has a record beside this file, and so do the
 first mutant draw (``mutants_1``), the project's own checks
 (``own_checks_1`` to ``own_checks_3``), the clock network's share of the
-standard-cell power (``clock_power_1``), the first ``make signoff`` from a
+standard-cell power (``clock_power_1``), the classification of release
+1.0's hold buffers (``hold_class_1``), the first ``make signoff`` from a
 clean checkout (``make_signoff_1``) and the release runs
 (``release_1_0``, ``release_1_0_rerun``). From ``tile_route_1`` on, WNS, TNS and hold are the
 sign-off run's, DRC counts the router's violations and the deck's judged
 markers, and area is the placed standard-cell area without fill and taps;
 a stage marked "(flow)" gives the flow's own figures instead, from global
 route or the final report. Hold buffers count those that the flow's repair
-added after the tree and at global route. The setup lost to routing is the
+added after the tree and at global route; from ``tile_clock_2a`` on they are
+counted in the database, together with the placement stage's, because the
+flow's message gives only the last pass of a repair. The setup lost to routing is the
 worst slack at global route less the routed one, for the tile.
 
 .. list-table::
@@ -240,4 +243,70 @@ worst slack at global route less the routed one, for the tile.
      - 0
      - 1,625
      - 2,183
+     - -
+   * - ``tile_clock_2a``
+     - tile
+     - tree, global route (flow): kit hold buffers
+     - +20.4
+     - 0
+     - +15.1
+     - 0
+     - -
+     - 3,538
+     - 694
+     - -
+   * - ``tile_clock_2b``
+     - tile
+     - tree, global route (flow): active bank's gate ahead
+     - +20.3
+     - 0
+     - +15.1
+     - 0
+     - -
+     - 3,507
+     - 544
+     - -
+   * - ``tile_clock_2c``
+     - tile
+     - tree, global route (flow): both
+     - +20.0
+     - 0
+     - +15.1
+     - 0
+     - -
+     - 3,492
+     - 245
+     - -
+   * - ``top_clock_1a``
+     - top
+     - tree (flow): kit hold buffers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,332
+     - -
+   * - ``top_clock_1b``
+     - top
+     - tree (flow): and clk_ahb balanced
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,281
+     - -
+   * - ``top_clock_1c``
+     - top
+     - tree, global route (flow): and two-pass hold repair
+     - +32.5
+     - 0
+     - +0.6
+     - 0
+     - -
+     - 1,781
+     - 906
      - -

@@ -64,8 +64,10 @@ route. Counts are hold buffers in the database.
      - 381
      - 0
 
-Run 1c at global route: setup +32.5 ps and hold +16.0 ps in the flow's own
-timing, no overflow. Its classes:
+Run 1c at global route: setup +32.5 ps in the flow's own timing and no
+overflow. Its worst hold there reads +0.6 ps, because the flow's timing
+keeps the extra uncertainty on every path, also on the shift paths that the
+second pass repaired against sign-off's 8 ps alone. Its classes:
 
 .. code-block:: text
 
