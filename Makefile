@@ -131,12 +131,12 @@ $(results)/6_final.odb: $(stamps)/final
 # obstructions, which need no routing (eco_setup_margin=5 stops them 5 ps
 # past zero slack). Drivers over a slew limit (ps) are swapped to a faster
 # twin, and hold paths under a margin get slower twins on their data path,
-# again with no routing. Hold buffers need a detailed route over the whole
-# die, which on the top ran over 20 minutes an iteration without converging,
-# so they are added only where a margin is given. The top takes the swaps:
-# at top_route_4 it was routed with one register pair 2 ps short of hold at
-# FF and three hold buffers from global route over the kit's 320 ps slew
-# limit.
+# again with no routing. Hold buffers come only where eco_hold_margin (ps) is
+# given. Their nets are routed with every other wire held in place
+# (flow/lib/eco_route.tcl), which took 5 minutes for 37 buffers on the top
+# (top_eco_route_1). The top takes the swaps: at top_route_4 it was routed
+# with one register pair 2 ps short of hold at FF and three hold buffers from
+# global route over the kit's 320 ps slew limit.
 eco_setup_margin = 5
 eco_hold_margin =
 ifeq ($(BLOCK),dem_top)
@@ -147,7 +147,7 @@ eco_slew_limit =
 eco_hold_swap_margin =
 endif
 
-$(stamps)/eco: $(results)/6_final.odb $(results)/6_final.spef flow/lib/eco.tcl flow/lib/equal_masters.tcl $(sdc) $(late_flow) FORCE
+$(stamps)/eco: $(results)/6_final.odb $(results)/6_final.spef flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/equal_masters.tcl $(sdc) $(late_flow) FORCE
 	$(call stamp,$(dont_use) $(eco_setup_margin) $(eco_hold_margin)$(if $(eco_slew_limit), $(eco_slew_limit) $(eco_hold_swap_margin)))
 
 $(final_results)/6_final.odb: $(stamps)/eco

@@ -256,37 +256,89 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 976 "eco: $slvt of $cells cells are slvt ([format %.2f [expr { 100.0 * $slvt / $cells }]]%)"
 
+# a net's wire as its opcodes and operands, to tell kept wiring from new
+proc net_wiring { net } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return {}
+  }
+  set words {}
+  for { set i 0 } { $i < [$wire count] } { incr i } {
+    lappend words [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $words
+}
+
 # hold
-# Every old cell is locked during legalization, and only the nets of the new
-# buffers lose their wires. The detailed router still takes pin access and a
-# first pass over the whole die, which on the tile took more than 20 minutes
-# on two threads for one buffer, so the step runs only where a margin is given.
+# Hold buffers are added on the routed database and legalized with every old
+# cell locked. Each new buffer keeps one free site on either side while it is
+# legalized, since an old access via next to its pins would otherwise break
+# M1 spacing against a wire that the bounded route does not move. Only the
+# nets of new or resized cells lose their wires (flow/lib/eco_route.tcl).
 set added {}
+set touched [dict create]
 if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" } {
+  set wiring [dict create]
+  set placed [dict create]
+  foreach net [$block getNets] {
+    dict set wiring [$net getName] [net_wiring $net]
+  }
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
   source $::env(FASTROUTE_TCL)
   remove_fillers
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+
+  set resized {}
   foreach inst [$block getInsts] {
-    if { ![dict exists $masters [$inst getName]] } {
+    set name [$inst getName]
+    if { ![dict exists $placed $name] } {
       lappend added $inst
+    } elseif { [[$inst getMaster] getName] ne [lindex [dict get $placed $name] 0] } {
+      lappend resized $inst
     } elseif { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
     }
   }
-  utl::info FLW 974 "eco: [llength $added] hold buffers added"
+  utl::info FLW 974 "eco: [llength $added] hold buffers added, [llength $resized] cells resized"
 
   if { [llength $added] > 0 } {
+    set proposed [dict create]
+    foreach inst $added {
+      dict set proposed [$inst getName] [$inst getLocation]
+    }
+    set_placement_padding -instances [lmap inst $added { $inst getName }] -left 1 -right 1
     detailed_placement
+    set_placement_padding -instances [lmap inst $added { $inst getName }] -left 0 -right 0
+    set moved 0
+    foreach inst $added {
+      lassign [dict get $proposed [$inst getName]] x y
+      lassign [$inst getLocation] legal_x legal_y
+      set moved [expr { max($moved, abs($legal_x - $x) + abs($legal_y - $y)) }]
+    }
+    utl::info FLW 969 "eco: hold buffers moved at most [format %.2f [expr { $moved / double([$block getDbUnitsPerMicron]) }]] um to legal sites"
   }
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]] } {
+    if { [$inst getPlacementStatus] eq "LOCKED" && [dict exists $placed [$inst getName]] } {
       $inst setPlacementStatus PLACED
     }
   }
+  set shifted {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $placed $name] && [$inst getLocation] ne [lindex [dict get $placed $name] 1] } {
+      lappend shifted $name
+    }
+  }
+  utl::info FLW 972 "eco: [llength $shifted] old cells moved"
+  foreach name $shifted {
+    utl::warn FLW 979 "eco: $name moved"
+  }
 
-  set touched [dict create]
-  foreach inst $added {
+  foreach inst [concat $added $resized] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
@@ -301,18 +353,26 @@ if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" } {
   }
   utl::info FLW 975 "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
-  if { [llength $added] > 0 } {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  if { [dict size $touched] > 0 } {
+    source $::env(PROJECT_FLOW)/eco_route.tcl
   }
   filler_placement $::env(FILL_CELLS)
 }
 global_connect
 check_placement
+write_db $::env(ECO_OUT)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
+
+# The new wiring is extracted, so that the slack after the eco is read as
+# the one before, from extracted parasitics.
+if { [dict size $touched] > 0 } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco.spef
+  read_spef $::env(OBJECTS_DIR)/eco.spef
+}
 
 puts "after the eco"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-write_db $::env(ECO_OUT)
-write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
