@@ -196,6 +196,17 @@ worst slack at global route less the routed one, for the tile.
      - 1,625
      - 2,183
      - -
+   * - ``top_eco_route_1``
+     - top
+     - ECO at 15 ps with 37 hold buffers and a bounded route (flow), GDS, sign-off drc
+     - +73.7
+     - 0
+     - +12.3
+     - -
+     - 0
+     - 1,628
+     - 2,183 + 37
+     - -
    * - ``release_1_0``
      - tile
      - clean rebuild of 13064ff, sign-off with the release bars

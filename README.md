@@ -133,10 +133,12 @@ shown:
   (`runs/release_1_0.rst`). The tagged commit's Makefile comment and README
   still name the refused pair. The later make with `--release` alone ran to
   exit 0 (`release_1_0_rerun`).
-- Hold buffers cannot be added after routing: the detailed route over the
-  whole die that they need did not converge on the top (359 violations
-  after two 20-minute iterations). The ECO closes hold and slew by
-  threshold swaps only, which reach a few picoseconds.
+- The ECO closes hold and slew by threshold swaps, which reach a few
+  picoseconds. It can also add hold buffers after routing (`eco_hold_margin`),
+  routing only their nets with every other wire held: on the top, 37
+  buffers routed with 0 violations in 5 minutes and 10 other nets changed
+  (`top_eco_route_1`). The release leaves the margin unset, and no sign-off
+  run beyond DRC has judged a layout with such buffers.
 - The tile's hand-off views read setup into the tile up to 35.5 ps (FF)
   and 53.7 ps (SS) better, and hold out of it up to 10.3 ps (FF) and
   18.4 ps (SS) better than flat timing, on paths with at least 231 ps and
