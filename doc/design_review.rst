@@ -244,7 +244,7 @@ against the targets. Each finding names the run or test that answers it.
      - high
      - The top is rebuilt from the frozen RTL and the final tile's views.
      - runs ``top_route_2`` and ``top_route_3``, sign-off with ``--record``
-     - open: rebuilt and recorded, sign-off fails on hold only (row 34)
+     - passed: rebuilt from the frozen RTL and the final tile's views, SIGNOFF PASS dem_top (``top_eco_1``, ``release_1_0``)
    * - 30
      - Tile setup misses by 5.1 ps at SS from the weight shifts (``shift_b``) through the cost shifter into ``lower_wins``; placement had +16.1 ps and global route +5.2 ps, with a repair margin of 5 ps.
      - high
@@ -274,7 +274,7 @@ against the targets. Each finding names the run or test that answers it.
      - high
      - The flow repairs hold into the SRAMs with 40 ps more uncertainty and at the chain heads against an input 100 ps earlier than sign-off's; the tile's chains are ordered by clock arrival after the tree.
      - runs ``top_route_2``, ``top_route_3``, ``tile_clock_1`` and ``tile_route_3``
-     - open: top hold -4.3 ps at 25 sample inputs and -2.8 ps in shift; hold buffers 3,444 to 1,626 at the top and 2,170 to 1,553 in the tile
+     - passed: hold met at FF and in shift with the ECO's swaps (+3.5 ps, ``top_eco_1``, ``release_1_0``); the hold buffers are taken further down in rows 46 to 50
    * - 35
      - 792 n-wells in the top's GDS reach no tap, while the tile alone passes.
      - medium
@@ -358,3 +358,81 @@ and the run or check that answers it.
      - The ECO swaps threshold flavours between masters with equal abstracts and keeps every wire: drivers over 300 ps take a faster twin, hold paths under 5 ps a slower one on their data path (specification, Timing budget).
      - run ``top_eco_1``, sign-off slack and electrical
      - passed (SIGNOFF PASS dem_top, ``top_eco_1``)
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read as a block owner would, for what its hold repair and
+clock tree cost. Each finding names the run that showed it and the run that
+answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 46
+     - Two thirds of the tile's 1,553 hold buffers (1,006 on 488 endpoints) delay the copy from the shadow bank into the active bank, between two clock gates whose paths part at the tree's root, 145 ps above each register at FF.
+     - high
+     - The active bank's gate is hung from the first tree net at least 50 ps ahead of its balanced tap at SS, which also gives the tile's worst setup paths that time (specification, Floorplan and clocking).
+     - runs ``hold_class_1``, ``tile_clock_2b`` and ``tile_clock_2c``
+     - TILE_STATE
+   * - 47
+     - Every hold buffer was a ``BUFx2``: the platform's don't-use list bars every xp cell, the kit's hold buffers with them.
+     - medium
+     - Hold is repaired with ``HB1xp67`` to ``HB4xp67`` free, after setup has been repaired with them barred (``flow/lib/hold_repair.tcl``).
+     - runs ``tile_clock_2a`` and ``top_clock_1a``
+     - passed in the flow (tile 1,553 to 694 alone, top 2,364 to 1,332 after the tree)
+   * - 48
+     - At the top, 389 scan inputs between registers on one leaf net each took a hold buffer, because the port registers' extra 15 ps of hold uncertainty, set for functional paths, applied to them too.
+     - high
+     - Hold is repaired in two passes: the functional paths with the extra uncertainty and every scan input excepted, then every path against sign-off's 8 ps (specification, Timing budget).
+     - run ``top_clock_1c``
+     - TOP_SHIFT_STATE
+   * - 49
+     - ``clk_ahb``'s gated registers sat 120 ps at SS after its free ones, and each AHB input, counted from the earliest register, took six ``BUFx2`` (307 in all).
+     - medium
+     - After the tree each free leaf net gets delay stages until its registers meet the gated registers' mean (``flow/dem_top/clock_ahb.tcl``), three stages at SS.
+     - run ``top_clock_1b``; sign-off clocks and slack on the AHB inputs
+     - TOP_AHB_STATE
+   * - 50
+     - The flow's hold-buffer count (RSZ-0032) gives only the last pass of a repair, and the placement stage's own hold buffers were never counted: release 1.0's top held 2,476 hold buffers, not 2,183.
+     - medium
+     - Hold buffers are counted in the database by ``make hold-class``, which also classes each by path and clock relation.
+     - run ``hold_class_1``; ``make hold-class`` seen failing on a database without hold buffers
+     - closed
+   * - 51
+     - The top met the tiles' port registers at the mean of the tile view's shortest and longest clock paths; with the active bank ahead, the shortest path no longer tells where the port registers sit.
+     - high
+     - The tile writes its port registers' mean clock latency beside each view, and the top's trim meets that (specification, Floorplan and clocking).
+     - flat timing across the hierarchy; sign-off clocks of both levels
+     - FLAT_STATE
+   * - 52
+     - Ordered by arrival, each of the tile's chains ended on the early active bank, and the flop that drives ``scan_out`` counts as a port register: 51.1 ps from the mean at SS, against 50.9 ps (sign-off clocks on ``tile_clock_2c``).
+     - high
+     - Each chain ends on the flop nearest its ``scan_out`` pin among those within 10 ps of the mean arrival (specification, Scan).
+     - sign-off clocks of ``tile_route_4``; scan shift
+     - TILE_CLOCK_STATE
+   * - 53
+     - Hold buffers could not be added after routing (row 45).
+     - medium
+     - The ECO routes only the new buffers' nets, with every other wire held as fixed shapes and the nets over the new cells left free (``flow/lib/eco_route.tcl``).
+     - run ``top_eco_route_1``: 37 buffers, 0 router violations, 10 other nets changed, sign-off drc passed
+     - closed for routing; the release leaves the margin unset, and no timing, LVS or antenna sign-off has judged a layout with such buffers
+   * - 54
+     - The clock network draws 37.5% of the sustained standard-cell power (37.2 of 99.2 mW), 31 tree cells of each tile sit ahead of its clock gates and run in every window, and the tile's tree is built of ``BUFx24``.
+     - medium
+     - None in this release; the figures are recorded.
+     - run ``clock_power_1``
+     - open
+   * - 55
+     - The testbench cannot show that the copy into the active bank still works with its clock ahead, since it runs on zero-delay netlists.
+     - medium
+     - The copy is covered by sign-off's setup and hold on the routed tile and by flat timing; the bench is locked in this release, so no timed gate-level test was added.
+     - sign-off slack of ``tile_route_4``; flat timing
+     - open: no timed simulation
