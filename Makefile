@@ -138,11 +138,15 @@ $(results)/6_final.odb: $(stamps)/final
 # with one register pair 2 ps short of hold at FF and three hold buffers from
 # global route over the kit's 320 ps slew limit.
 eco_setup_margin = 5
-eco_hold_margin =
 ifeq ($(BLOCK),dem_top)
+eco_hold_margin =
 eco_slew_limit = 300
 eco_hold_swap_margin = 5
 else
+# The tile's worst hold paths are scan links from QN straight into SI, which
+# no swap can slow, and routing left one at +10.3 ps at FF (tile_route_4),
+# under release 1.0's +10.6 ps. They get hold buffers below 12 ps.
+eco_hold_margin = 12
 eco_slew_limit =
 eco_hold_swap_margin =
 endif
