@@ -602,9 +602,15 @@ which keep every wire: setup paths under 5 ps take faster twins, drivers
 over 300 ps of slew take the first faster twin that brings them under the
 kit's 320 ps, and at the top hold paths under 5 ps take slower twins on
 their data path. Each swap is checked against setup, slew and the hold
-through the cell. Hold buffers would need a detailed route over the whole
-die, which on the top stood at 359 violations after two iterations of
-20 minutes each (run ``top_eco_1``), so they are not added after routing.
+through the cell. Hold paths that the swaps leave under a margin then get
+hold buffers, 12 ps in the tile and 5 ps at the top. The tile's worst hold
+paths are scan links from QN straight into SI, which no swap can slow. The
+new buffers are legalized with every old cell locked, and only their nets
+are routed, with every other net held as fixed shapes and the nets over the
+new cells left free to move (``flow/lib/eco_route.tcl``). A plain detailed
+route over the whole die stood at 359 violations after two iterations of
+20 minutes on the top (run ``top_eco_1``); the bounded route placed 37
+buffers there with no violation in five minutes (run ``top_eco_route_1``).
 
 Latency
 -------
