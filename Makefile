@@ -139,10 +139,12 @@ $(results)/6_final.odb: $(stamps)/final
 # global route over the kit's 320 ps slew limit.
 eco_setup_margin = 5
 ifeq ($(BLOCK),dem_top)
-# A pipe pair between the strips lost 25 ps of hold from global route to the
-# routed top (tile_route_4's top, top_route_5) and was left at -1.5 ps at FF
-# once swapped, so paths under 5 ps get hold buffers as well.
-eco_hold_margin = 5
+# A pipe pair between the strips lost over 25 ps of hold from global route to
+# the routed top (top_route_5) and was left at -1.5 ps at FF once swapped. At
+# a margin of 5 ps the repair, which times the new buffers' nets from
+# estimates, buffered two other paths and left that one, so hold buffers come
+# below the flow's own margin of 15 ps.
+eco_hold_margin = 15
 eco_slew_limit = 300
 eco_hold_swap_margin = 5
 else
