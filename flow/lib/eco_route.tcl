@@ -6,14 +6,21 @@
 # router refuses a special net with guides. A held wire on M1 or M2 over a
 # new cell can cover every access point of its pins, so such nets stay
 # free with guides along their wires, and the router moves them only where
-# a violation asks.
+# a violation asks. Held shapes are kept only to minimum spacing by the
+# router, so a held M2 wire 0.3 um beside a new buffer broke the corner
+# spacing rule against a rerouted net (top_route_5): the nets within a halo
+# of 1 um across and one row above and below each new cell stay free too.
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
+set halo [expr { [$block getDbUnitsPerMicron] }]
 set new_cells [dict create]
 foreach inst [concat $added $resized] {
   set box [$inst getBBox]
   set row [expr { [$box yMin] / $row_height }]
-  dict lappend new_cells $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach near [list [expr { $row - 1 }] $row [expr { $row + 1 }]] {
+    dict lappend new_cells $near [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $row_height }] \
+      [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $row_height }]]
+  }
 }
 
 # the gcells that a shape touches, since the router looks for each pin's
@@ -110,7 +117,7 @@ foreach net [$block getNets] {
   $wire detach
   lappend held [list $net $wire]
 }
-utl::info FLW 954 "eco: [llength $held] nets held with their wires, [llength $freed] over new cells left free"
+utl::info FLW 954 "eco: [llength $held] nets held with their wires, [llength $freed] near new cells left free"
 
 # pin access
 # The router's write-back crashes on stored access points next to new cells
