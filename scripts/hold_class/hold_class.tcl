@@ -10,7 +10,7 @@ read_db $::env(CLASS_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(CLASS_SDC)
 # the flow repairs shift paths too, with the scan enable free
-if { [info exists ::env(BLOCK_SDC_FLOW)] } {
+if { [info exists ::env(BLOCK_SDC_FLOW)] && $::env(BLOCK_SDC_FLOW) ne "" } {
   source $::env(BLOCK_SDC_FLOW)
 } else {
   unset_case_analysis [get_ports scan_en]
