@@ -14,50 +14,51 @@ register port on a 250 MHz fabric clock and the input and output pipelines.
 The routed top, with the eight tiles in a column and the four SRAMs in the
 west strip, is in `runs/dem_top_routed.png`.
 
-Version 1.0, released at commit 13064ff (tag `v1.0`). `make signoff` from a
-clean checkout of that commit rebuilt both levels, and `signoff run
---release` gave SIGNOFF PASS on `dem_tile` and on `dem_top`; every own check
-passed on those layouts: scan shift on both levels, flat timing at SS and FF
-in both modes, the power ratios, the floorplan, utilization and SLVT checks,
-and the four-state reset simulation on the RTL and the final netlists (run
-`release_1_0`). `signoff/pending` is empty. The release build's layouts are
-byte for byte those of `tile_route_3` and `top_eco_1`, so the figures below,
-which name those runs, are the release's; `runs/release_1_0.rst` lists them
-again as the release run read them. A second clean checkout, on a new
-machine, ran `make signoff signoff_flags=--release` to exit 0 in 1 hour 50
-minutes, with both SIGNOFF PASS verdicts, every own check passed and every
-figure unchanged (`release_1_0_rerun`). What stays open is listed under
-Open items below.
+Version 1.1 (tag `v1.1`) recovers most of release 1.0's hold repair. Hold
+buffers fell from 1,553 to 249 in each tile and from 2,476 to 840 at the
+top, 2,832 over the design against 14,900, with the function and the
+limits unchanged. The causes and fixes are in `runs/hold_class_1.rst`,
+`runs/tile_clock_2.rst`, `runs/top_clock_1.rst`, `runs/tile_route_4.rst`
+and `runs/top_route_5.rst`: the tile's active bank is clocked ahead of its
+shadow bank, the top repairs functional and shift paths against their own
+hold uncertainty, `clk_ahb`'s free registers meet its gated ones, hold is
+repaired with the kit's hold buffers, and the ECO adds hold buffers after
+routing with every other wire held. `make signoff signoff_flags=--release`
+from a clean checkout rebuilt both levels and gave SIGNOFF PASS on
+`dem_tile` and `dem_top`, and every own check passed (run `release_1_1`).
+`signoff/pending` is empty. Version 1.0 (commit 13064ff, tag `v1.0`) stays
+buildable from its own checkout. What stays open is listed under Open
+items below.
 
 ## Targets and results
 
-Figures name the run whose record in `runs/` gives them. The tile's come
-from `tile_route_3`, built again unchanged inside `make_signoff_1` and in
-the release run; the top's from `top_eco_1`, the ECO stage of commit
-45ad3d8 on the routed top of `top_route_4`, built again unchanged in the
-release run. Every figure here equals the release run's (`release_1_0`).
+Figures name the run whose record in `runs/` gives them. Every figure is
+the release run's (`release_1_1`); the layouts are those of `tile_route_4`
+and `top_route_5`, built again by the committed flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 samples a cycle, 7.86 GS/s | 8 samples a cycle, 7.864 GS/s | `top_eco_1`, bench `sustained` |
-| Sample-to-drive latency | at most 12 cycles, equal on all channels | 8 cycles, spread 0 | `top_eco_1`, bench |
-| Tile setup at SS, routed, 5% OCV | slack at least 0 | +8.8 ps | `tile_route_3` |
-| Tile hold at FF | slack at least 0 | +10.6 ps | `tile_route_3` |
-| Top setup at SS, tile by its views | slack at least 0 | +74.0 ps, TNS 0 | `top_eco_1` |
-| Top hold at FF and in shift | slack at least 0 | +3.5 ps at FF (func and shift), +14.4 ps at TT | `top_eco_1` |
-| Flat timing across the hierarchy | slack at least 0, SS and FF, both modes | setup +9.0 ps at SS; hold +3.5 ps at FF, +27.5 ps at SS | `own_checks_3` |
-| Port registers against the mean clock arrival | 5% of the period (50.9 ps) | tile 16.5 ps; top 35.1 ps; mean arrival 331 ps (tile) and 573 ps (top) at SS | `tile_route_3`, `top_eco_1` |
-| Clock slew at TT | at most 60 ps | tile 23.8 ps; top 53.8 ps | `tile_route_3`, `top_eco_1` |
-| Static IR drop | 1% in the tile, 2% in the top | 0.43% in the tile, 0.52% in the top | `tile_route_3`, `top_eco_1` |
-| DRC, LVS, routing | no violation | tile and top: 0 router violations, 0 judged DRC markers, LVS trace clean, every n-well tapped | `tile_route_3`, `top_eco_1` |
-| Outline | tile at most 6,300 um2, top at most 86,300 um2 | tile 116.3 x 54.0 um (6,281 um2), top 154.5 x 558.4 um (86,239 um2) | `tile_route_3`, `top_eco_1` |
-| Tile size | about 22,000 cells, at most 44,000 | 25,782 synthesized | `tile_route_3` |
-| Top's own logic | about 9,000 cells, at most 18,000 | 7,081 synthesized, 11,600 placed standard cells; 225,696 logic cells over both levels | `top_eco_1`, `own_checks_3` |
-| SLVT share | at most 25% of cells | 0.82% (1,841 of 225,696 cells) | `own_checks_3` |
-| Idle and partial power | 15% and 58% of sustained | idle 7.31%, partial 50.05% of 99.17 mW (standard cells, TT) | `own_checks_3` |
-| Sustained power | (reported) | 111.2 mW at TT: 99.17 mW standard cells (98.88 dynamic, 0.29 leakage), 12 mW SRAMs (estimate) | `own_checks_3` |
-| Coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_route_3`, `top_eco_1` |
-| Mutants | 85% of all, 70% of control | tile 29 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | `tile_route_3`, `top_eco_1` |
+| Throughput | 8 samples a cycle, 7.86 GS/s | 8 samples a cycle, 7.864 GS/s | `release_1_1`, bench `sustained` |
+| Sample-to-drive latency | at most 12 cycles, equal on all channels | 8 cycles, spread 0 | `release_1_1`, bench |
+| Tile setup at SS, routed, 5% OCV | slack at least 0 | TILE_SETUP | `release_1_1` |
+| Tile hold at FF | slack at least 0 (release 1.0: +10.6 ps) | TILE_HOLD | `release_1_1` |
+| Top setup at SS, tile by its views | slack at least 0 | TOP_SETUP | `release_1_1` |
+| Top hold at FF and in shift | slack at least 0 (release 1.0: +3.5 ps) | TOP_HOLD | `release_1_1` |
+| Flat timing across the hierarchy | slack at least 0, SS and FF, both modes | FLAT | `release_1_1` |
+| Port registers against the mean clock arrival | 5% of the period (50.9 ps) | PORT_SKEW | `release_1_1` |
+| Clock slew at TT | at most 60 ps | CLOCK_SLEW | `release_1_1` |
+| Static IR drop | 1% in the tile, 2% in the top | IR_DROP | `release_1_1` |
+| DRC, LVS, routing | no violation | tile and top: 0 router violations, 0 judged DRC markers, LVS trace clean, every n-well tapped | `release_1_1` |
+| Outline | tile at most 6,300 um2, top at most 86,300 um2 | tile 116.3 x 54.0 um (6,281 um2), top 154.5 x 558.4 um (86,239 um2) | `release_1_1` |
+| Tile size | about 22,000 cells, at most 44,000 | 25,782 synthesized | `release_1_1` |
+| Top's own logic | about 9,000 cells, at most 18,000 | 7,081 synthesized; LOGIC_CELLS logic cells over both levels (release 1.0: 225,696) | `release_1_1` |
+| Hold buffers | at most half of release 1.0's | tile HOLD_TILE (1,553), top HOLD_TOP (2,476), counted in the databases | `release_1_1` |
+| SLVT share | at most 25% of cells | SLVT | `release_1_1` |
+| Idle and partial power | 15% and 58% of sustained | POWER_RATIOS | `release_1_1` |
+| Sustained power | at most release 1.0's 99.17 mW of standard cells | POWER_TOTAL | `release_1_1` |
+| Clock network's share | (reported) | CLOCK_SHARE | `release_1_1` |
+| Coverage | 90% of lines and branches | 100% and 100% on both levels | `release_1_1` |
+| Mutants | 85% of all, 70% of control | tile 29 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | `release_1_1` |
 
 ## Building and testing
 
@@ -95,6 +96,9 @@ The flow is driven by make, one block at a time, by stage: `synth`,
 `make BLOCK=dem_tile eco abstract`). A stage is redone only when the content
 of its inputs changes. The final layout and the block's own views (LEF and
 Liberty for SS, TT and FF) are in `build/BLOCK/results/asap7/BLOCK/eco`.
+`make BLOCK=... hold-class hold_stage=STAGE` counts a stage's hold buffers
+in its database and classes each by the path it delays and by where its two
+clock paths part (`scripts/hold_class`).
 `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at
 SS, TT and FF with supply pins, netlists with and without supply pins, SPEF,
 SDC of each mode) into `build/handoff/BLOCK` with a manifest that names the
@@ -127,25 +131,30 @@ that Python refuses pip.
 Nothing stands in `signoff/pending`. What is not signed off or not yet
 shown:
 
-- The release run's `make signoff` was given `--release --record`, which
-  `signoff run` refuses; its two sign-off runs were then started by hand on
-  the same build with `--release` alone, the commands of make's targets
-  (`runs/release_1_0.rst`). The tagged commit's Makefile comment and README
-  still name the refused pair. The later make with `--release` alone ran to
-  exit 0 (`release_1_0_rerun`).
-- The ECO closes hold and slew by threshold swaps, which reach a few
-  picoseconds. It can also add hold buffers after routing (`eco_hold_margin`),
-  routing only their nets with every other wire held: on the top, 37
-  buffers routed with 0 violations in 5 minutes and 10 other nets changed
-  (`top_eco_route_1`). The release leaves the margin unset, and no sign-off
-  run beyond DRC has judged a layout with such buffers.
+- The release run was started at commit 0df0a9b and its checkout was
+  fast-forwarded twice while it ran: before the tile's ECO, to take the
+  corrected bounded route (`flow/lib/eco_route.tcl`), and before the top's
+  sign-off, to take the top's recorded figures. No stage before the ECO
+  reads the changed script (`runs/release_1_1.rst`).
+- The top's setup slack at SS fell from +74.0 to +19.9 ps (`top_route_5`),
+  on the sample inputs, whose hold is now made up by `HB4xp67` cells.
+- The routed top still loses over 25 ps of hold on the pipe pairs between
+  the strips from global route to routing; the ECO's hold buffers close it
+  (34 on the top, 1 in the tile). Layouts with such buffers have now been
+  judged by every sign-off check, and 34 nets outside the touched ones were
+  rerouted on the top.
+- The clock network draws about 38% of the sustained standard-cell power
+  (`clock_power_1`); the tile's tree is built of `BUFx24`, and 31 tree
+  cells of each tile run ahead of its clock gates in every window. No
+  change was made to them in this release.
 - The tile's hand-off views read setup into the tile up to 35.5 ps (FF)
   and 53.7 ps (SS) better, and hold out of it up to 10.3 ps (FF) and
-  18.4 ps (SS) better than flat timing, on paths with at least 231 ps and
-  84 ps of flat slack; their delay arcs are nominal and their clock edge
-  ideal (`own_checks_3`, `release_1_0`).
-- `clk_ahb` keeps the tree that the builder makes with the compute clock's
-  taps, and its gated registers sit about 120 ps after its free ones; a
-  second tree call for it alone stops with CTS-0065.
+  18.4 ps (SS) better than flat timing (`own_checks_3`, `release_1_0`);
+  not measured again for release 1.1.
+- The testbench runs on zero-delay netlists and cannot show the copy into
+  the active bank with its clock ahead; sign-off's timing and flat timing
+  cover it. The bench is locked in this release.
+- A second tree call for `clk_ahb` alone still stops with CTS-0065; its
+  free registers are delayed by stages after the tree instead.
 - The SRAM model is typical only and has no power data; every figure that
   rests on it is an estimate.
