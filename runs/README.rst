@@ -321,3 +321,25 @@ worst slack at global route less the routed one, for the tile.
      - 1,781
      - 906
      - -
+   * - ``tile_route_4``
+     - tile
+     - GDS, ECO with one hold buffer, sign-off run
+     - +14.3
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 3,470
+     - 249
+     - -
+   * - ``top_route_5``
+     - top
+     - GDS, ECO with 34 hold buffers and a bounded route, sign-off run
+     - +19.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 1,527
+     - 840
+     - -
