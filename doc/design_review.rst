@@ -381,7 +381,7 @@ answers it.
      - high
      - The active bank's gate is hung from the first tree net at least 50 ps ahead of its balanced tap at SS, which also gives the tile's worst setup paths that time (specification, Floorplan and clocking).
      - runs ``hold_class_1``, ``tile_clock_2b`` and ``tile_clock_2c``
-     - TILE_STATE
+     - passed: the copy needs no hold buffer (1,006 to none); the tile signs off with hold +13.5 ps and setup +14.3 ps (``tile_route_4``, ``release_1_1``)
    * - 47
      - Every hold buffer was a ``BUFx2``: the platform's don't-use list bars every xp cell, the kit's hold buffers with them.
      - medium
@@ -393,13 +393,13 @@ answers it.
      - high
      - Hold is repaired in two passes: the functional paths with the extra uncertainty and every scan input excepted, then every path against sign-off's 8 ps (specification, Timing budget).
      - run ``top_clock_1c``
-     - TOP_SHIFT_STATE
+     - passed in the flow: 389 such buffers to none (``top_clock_1c``); shift hold at FF in sign-off (``release_1_1``)
    * - 49
      - ``clk_ahb``'s gated registers sat 120 ps at SS after its free ones, and each AHB input, counted from the earliest register, took six ``BUFx2`` (307 in all).
      - medium
      - After the tree each free leaf net gets delay stages until its registers meet the gated registers' mean (``flow/dem_top/clock_ahb.tcl``), three stages at SS.
      - run ``top_clock_1b``; sign-off clocks and slack on the AHB inputs
-     - TOP_AHB_STATE
+     - passed: 307 AHB input buffers to 51; sign-off clocks and slack pass (``top_route_5``, ``release_1_1``)
    * - 50
      - The flow's hold-buffer count (RSZ-0032) gives only the last pass of a repair, and the placement stage's own hold buffers were never counted: release 1.0's top held 2,476 hold buffers, not 2,183.
      - medium
@@ -411,19 +411,19 @@ answers it.
      - high
      - The tile writes its port registers' mean clock latency beside each view, and the top's trim meets that (specification, Floorplan and clocking).
      - flat timing across the hierarchy; sign-off clocks of both levels
-     - FLAT_STATE
+     - passed: flat timing across the hierarchy (``release_1_1``)
    * - 52
      - Ordered by arrival, each of the tile's chains ended on the early active bank, and the flop that drives ``scan_out`` counts as a port register: 51.1 ps from the mean at SS, against 50.9 ps (sign-off clocks on ``tile_clock_2c``).
      - high
      - Each chain ends on the flop nearest its ``scan_out`` pin among those within 10 ps of the mean arrival (specification, Scan).
      - sign-off clocks of ``tile_route_4``; scan shift
-     - TILE_CLOCK_STATE
+     - passed: 0 of 171 port registers over, the farthest 27.0 ps from the mean (``tile_route_4``, ``release_1_1``)
    * - 53
      - Hold buffers could not be added after routing (row 45).
      - medium
      - The ECO routes only the new buffers' nets, with every other wire held as fixed shapes and the nets over the new cells left free (``flow/lib/eco_route.tcl``).
-     - run ``top_eco_route_1``: 37 buffers, 0 router violations, 10 other nets changed, sign-off drc passed
-     - closed for routing; the release leaves the margin unset, and no timing, LVS or antenna sign-off has judged a layout with such buffers
+     - run ``top_eco_route_1``: 37 buffers, 0 router violations, 10 other nets changed, sign-off drc passed; runs ``tile_route_4`` and ``top_route_5``
+     - passed: the release adds 1 hold buffer in the tile (below 12 ps) and 34 at the top (below 15 ps), and both layouts sign off (``release_1_1``)
    * - 54
      - The clock network draws 37.5% of the sustained standard-cell power (37.2 of 99.2 mW), 31 tree cells of each tile sit ahead of its clock gates and run in every window, and the tile's tree is built of ``BUFx24``.
      - medium
@@ -436,3 +436,15 @@ answers it.
      - The copy is covered by sign-off's setup and hold on the routed tile and by flat timing; the bench is locked in this release, so no timed gate-level test was added.
      - sign-off slack of ``tile_route_4``; flat timing
      - open: no timed simulation
+   * - 56
+     - The first bounded route on the release's top left one corner-spacing marker on M2 between a rerouted net and a held net 0.3 um beside a new buffer, which the router kept only to minimum spacing from held shapes.
+     - high
+     - Nets with M1 or M2 wiring within 1 um across and one row of a new cell stay free in the route (``flow/lib/eco_route.tcl``).
+     - sign-off routing on ``top_route_5`` before and after
+     - passed (sign-off routing, ``top_route_5`` and ``release_1_1``)
+   * - 57
+     - The top's setup slack at SS fell from +74.0 to +19.9 ps, on the sample inputs, whose hold is now made up by ``HB4xp67``, whose delay grows more from FF to SS than a ``BUFx2`` chain's.
+     - low
+     - None; setup is met with the flow's margins.
+     - run ``top_route_5``
+     - open: margin noted
