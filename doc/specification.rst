@@ -670,16 +670,18 @@ parameter.
 Power
 -----
 
-The block's sustained power is 111.2 mW at TT (0.70 V, 25 C). Standard cells
-draw 99.17 mW of it (98.88 mW dynamic and 0.29 mW leakage), and each of the
+The block's sustained power is 109.2 mW at TT (0.70 V, 25 C). Standard cells
+draw 97.20 mW of it (96.93 mW dynamic and 0.27 mW leakage), and each of the
 four SRAMs is counted at 3 mW. The SRAM share is an estimate, because the
 SRAM model is typical only and has no usable power data. The standard-cell
 figure comes from the testbench's sustained run on the routed netlists of
 both levels with their SPEF, over the vector case from its 64th sample to its
 last (2,936 ``clk_core`` cycles with all eight channels enabled). Glitches
-are not counted, because the simulation has no cell delays. In this window a
-tile draws 11.9 mW on average (9.2 to 13.5 mW by channel), and the top's own
-cells draw 4.0 mW.
+are not counted, because the simulation has no cell delays. In this window
+the tiles draw 93.40 mW together (8.98 to 13.25 mW by channel), and the
+top's own cells draw 3.80 mW. The clock network (tree buffers with the
+nets they drive, clock gates and the registers' internal power) draws
+37.25 mW of the 97.20, 38.3%.
 
 .. list-table::
    :header-rows: 1
@@ -694,32 +696,32 @@ cells draw 4.0 mW.
      - Of sustained
    * - sustained
      - 2,936
-     - 98.88
-     - 0.29
-     - 99.17
+     - 96.93
+     - 0.27
+     - 97.20
      - 12.0
-     - 111.17
+     - 109.20
      - 100%
    * - partial (channels 0 to 3)
      - 1,936
-     - 49.29
-     - 0.34
-     - 49.63
+     - 47.80
+     - 0.32
+     - 48.12
      - 12.0
-     - 61.63
-     - 50.1%
+     - 60.12
+     - 49.5%
    * - idle (all channels disabled)
      - 936
-     - 6.87
-     - 0.38
-     - 7.25
+     - 5.76
+     - 0.37
+     - 6.13
      - 12.0
-     - 19.25
-     - 7.3%
+     - 18.13
+     - 6.3%
 
-The ratios are on standard-cell power: 7.3% at idle (at most 15%) and 50.1%
+The ratios are on standard-cell power: 6.3% at idle (at most 15%) and 49.5%
 with four channels (at most 58%). These figures are from run
-``own_checks_3``, on the layouts of ``tile_route_3`` and ``top_eco_1``.
+``release_1_1``, on the layouts of ``tile_route_4`` and ``top_route_5``.
 
 The tile's sign-off power check reports 3.7 mW, because it averages channel 0
 over the whole run from reset. The vector case fills less than a quarter of

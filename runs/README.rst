@@ -11,7 +11,7 @@ first mutant draw (``mutants_1``), the project's own checks
 standard-cell power (``clock_power_1``), the classification of release
 1.0's hold buffers (``hold_class_1``), the first ``make signoff`` from a
 clean checkout (``make_signoff_1``) and the release runs
-(``release_1_0``, ``release_1_0_rerun``). From ``tile_route_1`` on, WNS, TNS and hold are the
+(``release_1_0``, ``release_1_0_rerun``, ``release_1_1``). From ``tile_route_1`` on, WNS, TNS and hold are the
 sign-off run's, DRC counts the router's violations and the deck's judged
 markers, and area is the placed standard-cell area without fill and taps;
 a stage marked "(flow)" gives the flow's own figures instead, from global
@@ -335,6 +335,28 @@ worst slack at global route less the routed one, for the tile.
    * - ``top_route_5``
      - top
      - GDS, ECO with 34 hold buffers and a bounded route, sign-off run
+     - +19.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 1,527
+     - 840
+     - -
+   * - ``release_1_1``
+     - tile
+     - clean rebuild, ECO, sign-off with the release bars
+     - +14.3
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 3,470
+     - 249
+     - -
+   * - ``release_1_1``
+     - top
+     - clean rebuild, ECO, sign-off with the release bars
      - +19.9
      - 0
      - +6.3

@@ -40,23 +40,23 @@ and `top_route_5`, built again by the committed flow.
 |---|---|---|---|
 | Throughput | 8 samples a cycle, 7.86 GS/s | 8 samples a cycle, 7.864 GS/s | `release_1_1`, bench `sustained` |
 | Sample-to-drive latency | at most 12 cycles, equal on all channels | 8 cycles, spread 0 | `release_1_1`, bench |
-| Tile setup at SS, routed, 5% OCV | slack at least 0 | TILE_SETUP | `release_1_1` |
-| Tile hold at FF | slack at least 0 (release 1.0: +10.6 ps) | TILE_HOLD | `release_1_1` |
-| Top setup at SS, tile by its views | slack at least 0 | TOP_SETUP | `release_1_1` |
-| Top hold at FF and in shift | slack at least 0 (release 1.0: +3.5 ps) | TOP_HOLD | `release_1_1` |
-| Flat timing across the hierarchy | slack at least 0, SS and FF, both modes | FLAT | `release_1_1` |
-| Port registers against the mean clock arrival | 5% of the period (50.9 ps) | PORT_SKEW | `release_1_1` |
-| Clock slew at TT | at most 60 ps | CLOCK_SLEW | `release_1_1` |
-| Static IR drop | 1% in the tile, 2% in the top | IR_DROP | `release_1_1` |
+| Tile setup at SS, routed, 5% OCV | slack at least 0 | +14.3 ps | `release_1_1` |
+| Tile hold at FF | slack at least 0 (release 1.0: +10.6 ps) | +13.5 ps | `release_1_1` |
+| Top setup at SS, tile by its views | slack at least 0 | +19.9 ps, TNS 0 | `release_1_1` |
+| Top hold at FF and in shift | slack at least 0 (release 1.0: +3.5 ps) | +6.3 ps at FF (func and shift), +25.8 ps at TT | `release_1_1` |
+| Flat timing across the hierarchy | slack at least 0, SS and FF, both modes | setup +14.3 ps at SS; hold +6.3 ps at FF, +32.5 ps at SS | `release_1_1` |
+| Port registers against the mean clock arrival | 5% of the period (50.9 ps) | tile 27.0 ps; top 43.1 ps (`clk_ahb` 2.1 of 200); mean arrival 321 ps (tile) and 557 ps (top) at SS | `release_1_1` |
+| Clock slew at TT | at most 60 ps | tile 22.7 ps; top 42.5 ps | `release_1_1` |
+| Static IR drop | 1% in the tile, 2% in the top | 0.42% in the tile, 0.63% in the top | `release_1_1` |
 | DRC, LVS, routing | no violation | tile and top: 0 router violations, 0 judged DRC markers, LVS trace clean, every n-well tapped | `release_1_1` |
 | Outline | tile at most 6,300 um2, top at most 86,300 um2 | tile 116.3 x 54.0 um (6,281 um2), top 154.5 x 558.4 um (86,239 um2) | `release_1_1` |
 | Tile size | about 22,000 cells, at most 44,000 | 25,782 synthesized | `release_1_1` |
-| Top's own logic | about 9,000 cells, at most 18,000 | 7,081 synthesized; LOGIC_CELLS logic cells over both levels (release 1.0: 225,696) | `release_1_1` |
-| Hold buffers | at most half of release 1.0's | tile HOLD_TILE (1,553), top HOLD_TOP (2,476), counted in the databases | `release_1_1` |
-| SLVT share | at most 25% of cells | SLVT | `release_1_1` |
-| Idle and partial power | 15% and 58% of sustained | POWER_RATIOS | `release_1_1` |
-| Sustained power | at most release 1.0's 99.17 mW of standard cells | POWER_TOTAL | `release_1_1` |
-| Clock network's share | (reported) | CLOCK_SHARE | `release_1_1` |
+| Top's own logic | about 9,000 cells, at most 18,000 | 7,081 synthesized; 213,612 logic cells over both levels (release 1.0: 225,696) | `release_1_1` |
+| Hold buffers | at most half of release 1.0's | tile 249 (1,553), top 840 (2,476), counted in the databases | `release_1_1` |
+| SLVT share | at most 25% of cells | 0.55% (1,181 of 213,612 cells) | `release_1_1` |
+| Idle and partial power | 15% and 58% of sustained | idle 6.30%, partial 49.50% of 97.20 mW (standard cells, TT) | `release_1_1` |
+| Sustained power | at most release 1.0's 99.17 mW of standard cells | 109.2 mW at TT: 97.20 mW standard cells (96.93 dynamic, 0.27 leakage), 12 mW SRAMs (estimate) | `release_1_1` |
+| Clock network's share | (reported) | 38.3% of the standard cells' 97.20 mW (37.25 mW: buffers 18.92, gates 0.09, registers 18.24) | `release_1_1` |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels | `release_1_1` |
 | Mutants | 85% of all, 70% of control | tile 29 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | `release_1_1` |
 
@@ -84,8 +84,9 @@ idle and partial power ratios, the floorplan, utilization and SLVT checks,
 and the four-state reset simulation on the RTL and on the final netlists. It
 took 3 hours 55 minutes from a clean checkout on the 15-thread machine
 (`make_signoff_1`), 3 hours 45 minutes to the last verdict for the
-release (`release_1_0`), and 1 hour 50 minutes on a faster machine of the
-same size (`release_1_0_rerun`). `make signoff signoff_flags=--record` also writes
+release (`release_1_0`), 1 hour 50 minutes on a faster machine of the
+same size (`release_1_0_rerun`), and 2 hours 4 minutes for release 1.1
+(`release_1_1`). `make signoff signoff_flags=--record` also writes
 each level's figures into `runs/signoff.csv`, and `make signoff
 signoff_flags=--release` applies the release bars; `signoff run` refuses
 the two flags together.
