@@ -17,7 +17,7 @@ stamps = $(build)/stamps
 
 rtl = $(wildcard rtl/*.sv rtl/common/*.sv rtl/$(patsubst dem_%,%,$(BLOCK))/*.sv)
 sdc = $(wildcard constraints/$(BLOCK)_*.sdc)
-late_flow = flow/lib/backend.mk flow/lib/clock_tree.tcl flow/lib/cts_repair.tcl flow/lib/hold_repair.tcl \
+late_flow = flow/lib/backend.mk flow/lib/clock_tree.tcl flow/lib/clock_cells.tcl flow/lib/cts_repair.tcl flow/lib/hold_repair.tcl \
   $(wildcard flow/$(BLOCK)/backend.mk flow/$(BLOCK)/clock_*.tcl flow/$(BLOCK)/route_*.tcl flow/$(BLOCK)/final_*.tcl)
 ifeq ($(BLOCK),dem_tile)
 late_flow += flow/lib/chain_order.tcl
@@ -232,6 +232,17 @@ check-flow: $(results)/3_3_place_gp.odb
 
 check-floorplan: $(results)/3_3_place_gp.odb
 	$(orfs) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$<
+
+# clock tree figures of a stage: arrivals at SS and FF, tree power and slew at TT
+report_stage ?= 4_cts
+.PHONY: clock-report
+clock-report:
+	mkdir -p $(work)/clock_report
+	for corner in slow fast typ; do \
+	  $(orfs) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/scripts/clock_report/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    REPORT_ODB=$(results)/$(report_stage).odb REPORT_SDC=$(CURDIR)/constraints/$(BLOCK)_func.sdc \
+	    | grep -E '^(REPORT|ARRIVAL|PORTS|CELLS|POWER|SLEW)' | tee $(work)/clock_report/$(BLOCK)_$(report_stage)_$$corner.txt || exit 1; \
+	done
 
 # hold buffers of a stage by path class and clock relation, timed at FF
 hold_stage ?= 5_1_grt

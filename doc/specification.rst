@@ -323,11 +323,13 @@ so the swap never moves the sample-to-drive latency.
 Enable and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile's clock tree has two branches. The root-gated branch holds the input
-register, requantizer, cost, rank, state and output registers and stops when
-``clk_en`` is low. The free branch holds the shadow and active banks and the
-swap flag, each behind its own leaf gate, so that a table load or a swap arm
-reaches a disabled channel. Every gate is a ``dem_clock_gate`` whose test
+The tile's clock tree has three branches. The root-gated branch holds the
+input register, requantizer, cost, rank, state and output registers and
+stops when ``clk_en`` is low. The free branch holds the shadow bank's eight
+words, the table bus registers (gated by ``tbl_write``) and the swap flag,
+each behind its own leaf gate, and four free registers, so that a table
+load or a swap arm reaches a disabled channel. The active bank has a branch
+of its own behind its gate, which opens only for the copy. Every gate is a ``dem_clock_gate`` whose test
 enable is ``scan_en``. No operand isolation sits inside the selection loop,
 because the root gate already stops it.
 
@@ -491,29 +493,97 @@ middle of the registers it clocks is moved there, because the placer weighs
 a gate's output net like any other: one placement put channel 7's driver
 gate in the west strip, 125 um from its registers, where the nearest port
 tap left those registers and channel 7's feeder 150 ps late (run
-``top_route_4``). Inside the tile the root gate
-feeds the gated branch and the free branch runs beside it, and the tree
-builder balances both, with its delay buffers, to the port registers. Its
-clock wires are estimated on M5, which has about a third of the platform's
-default resistance. The builder places the root gate at the middle of its
-sinks, which gave a latency of 340 ps and a skew of 29 ps after the tree.
-Holding the root gate and a free-branch root at the clock pin was tried
-(run ``tile_clock_1``): every such variant was slower and more skewed (388 ps
-and 41 ps at best), because the gated branch then needs a long trunk behind
-the small clock gate and the free branch sets the latency, so the builder's
-own placement is kept.
+``top_route_4``). The tile's own tree is described below.
 
-Once the tile's tree is built, the active bank's gate is taken off its
-balanced tap and hung from the first net of the tree at least 50 ps ahead of
-it at SS (59.7 ps in run ``tile_route_4``). The active bank is written only
-by the copy from the shadow bank at a swap, a path with no logic between two
-gates whose clock paths part at the root buffer, about 145 ps above each
-register at FF. Balanced, the copy took two thirds of the tile's hold
-buffers (run ``hold_class_1``). Ahead, it needs none, and the tile's worst
-setup paths, which start at the active bank, gain the same time. The bank's
-registers then sit about 45 ps ahead of the mean arrival at SS, and the
-mean itself moves 13 ps earlier. Each chain is then ordered again by clock
-arrival in steps of 5 ps, as at the top.
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+The tile's tree is built by script from the data flow and has no cell from
+the tree builder. ``clk_core`` enters at the middle of the west edge, and
+the registers fill the whole 116 x 54 um. The gated branch's 1,288 registers
+run west to east with the data (input register, requantizer, cell slices,
+output register). The active bank's 496 registers lie over the cell slices
+in the northern two thirds, each shadow word's 48 or 64 near its four cells,
+and the 67 table bus registers, the swap flag and the four free registers
+(``rst_core``, ``tbl_write``, ``tbl_busy`` and ``swap_arm``) along the west
+edge. The tree is built from the middle of the tile outwards, so that every
+branch starts from the same point after the same wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Place
+     - Drives
+   * - root
+     - ``BUFx12f``
+     - beside the clock pin
+     - a 57 um run along the middle row to the tile's centre, where every
+       branch starts
+   * - gated branch
+     - root gate, ``BUFx16f`` head
+     - tile centre
+     - four taps (``BUFx16f``), one at the middle of each 29 um column on
+       the middle row
+   * - active bank
+     - active gate, ``BUFx24`` head
+     - middle of the bank
+     - eight taps (``BUFx24``), each at the middle of a group of 62 bank
+       registers, which it clocks directly
+   * - free branch
+     - ``BUFx12f`` head
+     - tile centre, two rows up
+     - a repeater (``BUFx12f``) at the middle of each half, which drives
+       that half's leaf gates, each moved to the middle of its registers
+       with a ``BUFx2`` after it
+   * - leaves
+     - ``BUFx4``
+     - at the middle of their registers
+     - at most 14 registers each, grouped by cutting a tap's or gate's
+       registers across the longer side of their box
+
+Each group is cut in proportion to the number of leaves that each side
+will hold, so the leaves of one tap differ by at most one register. No
+dummy load is used, since every leaf has its registers and no branch is
+balanced by load. The swap flag's gate, with a single register, takes a
+second ``BUFx2``, since its one leaf is lightly loaded and would clock the
+flag early. The four free registers hang on the west repeater behind three
+``BUFx2`` in place of a gate and its buffers. The tree builder is still
+called by the flow's tree step, and it is given a net with a single
+register, which it leaves alone.
+
+Every gated register sees the root, the root gate, the head, a tap and a
+leaf. Every shadow and table bus register sees the root, the free head, a
+repeater, its leaf gate, a buffer and a leaf, so the free branch meets the
+gated one without the tree builder's delay buffers. The active bank has one
+stage fewer than the gated branch and two fewer than the shadow bank,
+because it is written only by the copy from the shadow bank at a swap: a
+path with no logic but the synchronous clear, between gates whose clock
+paths part at the tile's centre. Balanced, the copy took two thirds of the
+tile's hold buffers (run ``hold_class_1``). Ahead of the shadow bank it
+needs almost none. Paths from the active bank into the comparators gain
+the same time for setup, although the tile's worst setup paths start at
+the weight copies (Timing budget). The shadow bank is written from the
+table bus registers, so it must not be much later than they are, and
+their 64 data inputs each need one hold buffer at the tile's edge already.
+With one gate stage in every free path, the order at FF is active bank,
+gated branch and table bus, shadow bank. The wires take a larger share of
+each path at FF, where they do not scale with the corner, so the order is
+checked at FF as well as SS.
+
+The tree aims at a mean latency of the port registers of at most 250 ps at
+SS, measured from the clock pin without derate, with every port register
+within 40 ps of that mean. The clock pins' slew stays under 50 ps at TT. The
+estimates use the clock wire's resistance on M5, and the tree's nets are
+routed by the global router like any other. In idle (root gate closed, no
+table write) the root, the free head and its repeaters, the free
+registers' chain, and the clock pins of every gate and of the four free
+registers still run. The tree's figures after the tree and after routing
+are in run ``tile_clock_3``.
+
+Each chain is then ordered again by clock arrival at SS in steps of 5 ps, as
+at the top.
 
 Scan
 ~~~~
@@ -545,7 +615,8 @@ at the tile's clock tap. The top's own port budgets are the specification's:
 410 ps of input delay on the samples, 510 ps of output delay on the drives,
 and 1.8 ns each way on the AHB and scan ports.
 
-Timing is repaired after the clock tree with a setup margin of 5 ps and a
+Timing is repaired after the clock tree with a setup margin of 5 ps (20 ps
+in the tile, derived below) and a
 hold margin of 15 ps, and again at global route. Setup is repaired first
 with the kit's hold buffers barred, so that no data path is buffered with a
 delay cell, and hold then with ``HB1xp67`` to ``HB4xp67`` free, which the

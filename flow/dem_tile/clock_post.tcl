@@ -1,3 +1,2 @@
-source [file dirname [info script]]/clock_skew.tcl
 source $::env(PROJECT_FLOW)/chain_order.tcl
 source $::env(PROJECT_FLOW)/cts_repair.tcl

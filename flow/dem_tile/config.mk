@@ -25,13 +25,8 @@ export SCAN_STRIPE = y 2.7
 
 include $(PROJECT)/flow/lib/backend.mk
 
-# clock tree
-# The chains are ordered again by clock arrival once the tree is built, in
-# steps of 5 ps, which took the hold buffers after global route from 2,170
-# to 1,546.
-export POST_CTS_TCL = $(PROJECT)/flow/dem_tile/clock_post.tcl
-export ACTIVE_GATE_ADVANCE = 50
-export CHAIN_ARRIVAL_STEP = 5
+include $(PROJECT)/flow/dem_tile/backend.mk
+
 # Detailed routing took 10.3 ps of setup from the worst paths, so setup is
 # repaired with twice that to spare (derived in the specification).
 export SETUP_SLACK_MARGIN = 20

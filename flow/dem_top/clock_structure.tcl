@@ -9,6 +9,7 @@ set ::clock_leaf_cells {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # longest unbuffered run of a spine, in um
 set ::clock_run_length 65
 set ::clock_structure {}
+source $::env(PROJECT_FLOW)/clock_cells.tcl
 
 proc compare_north_first { a b } {
   return [expr { [lindex [$b getLocation] 1] - [lindex [$a getLocation] 1] }]
@@ -32,27 +33,6 @@ proc is_clock_sink { iterm } {
 # the buffers whose nets the tree builder takes as roots
 proc is_tap { inst } {
   return [regexp {^clock_(tap|port)_[a-z]+(_[0-9]+)?$} [$inst getName]]
-}
-
-proc output_net { inst } {
-  return [[$inst findITerm Y] getNet]
-}
-
-# a buffer centred on x y, driving a net named after it
-# The net takes a clknet_ prefix, because Verilog keeps nets and instances
-# in one name space.
-proc clock_buffer { name cell input x y } {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr { int($x - [$master getWidth] / 2) }] [expr { int($y - [$master getHeight] / 2) }]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block clknet_$name]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  lappend ::clock_structure $inst
-  return $inst
 }
 
 # a straight run from x0 y0 to a buffer at x y, with repeaters spaced evenly

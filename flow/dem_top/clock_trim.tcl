@@ -9,26 +9,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-proc mean { values } {
-  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
-}
-
-proc rise_arrival { pin } {
-  return [get_property $pin arrival_max_rise]
-}
-
-# registers behind a clock gate whose enable is constant see no edge here
-proc clocked_arrivals { pins } {
-  set arrivals {}
-  foreach pin $pins {
-    set arrival [rise_arrival $pin]
-    if { [string is double -strict $arrival] && abs($arrival) < 1e5 } {
-      lappend arrivals $arrival
-    }
-  }
-  return $arrivals
-}
-
 # the tile's port registers' mean clock latency at SS, written with its views
 proc tile_latency { } {
   foreach file $::env(SLOW_LIB_FILES) {
@@ -60,15 +40,6 @@ proc hold_structure { block flag } {
       }
     }
   }
-}
-
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
 }
 
 # stages of the chain named prefix right ahead of the buffer target
