@@ -448,3 +448,90 @@ answers it.
      - None; setup is met with the flow's margins.
      - run ``top_route_5``
      - open: margin noted
+
+Review of the tile clock tree
+-----------------------------
+
+The tile's clock plan (specification, Tile clock tree) was reviewed once by
+a reviewer who had only the specification and the requirements, working
+the bank copy, the scan links, the port registers, idle power, slew at TT
+and the selection loop's setup from the kit's tables. Rows 58 to 65 are
+that review's findings, rows 66 to 68 those of the runs that built the
+tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 58
+     - The four free port registers appear to hang on the clock pin behind three ``BUFx2`` and would be clocked about 155 ps before the port registers' mean at SS, with ``swap_arm`` into the swap flag 70 ps short of hold.
+     - high
+     - The plan's wording was wrong, not the tree: the four registers hang on the west repeater behind three ``BUFx2`` and a leaf, in place of a gate and its buffers (specification, Tile clock tree).
+     - ``make clock-report`` after the tree and at global route; sign-off clocks
+     - open: tile rebuilt with the release's thread counts
+   * - 59
+     - The port registers spread wider than the plan's 30 ps window: the table bus about 25 ps after the mean and the swap flag about 30 ps before it, since no branch is balanced by load.
+     - medium
+     - The swap flag's gate, with one register, takes a second ``BUFx2``; the chains' first and last flops are taken near the mean; the window is stated as 40 ps.
+     - ``make clock-report`` (PORTS line); sign-off clocks
+     - open: tile rebuilt with the release's thread counts
+   * - 60
+     - The selection loop's cycle budget leaves out skew between the columns' taps and leaves, about 26 ps at SS on a path from a far leaf of an outer column to a near leaf of an inner one; and the worst setup paths start at the weight copies, not at the active bank.
+     - medium
+     - The gated branch's registers lie within 20 ps of each other after routing; the tile keeps its 20 ps setup margin; the specification's sentence on the worst paths is corrected.
+     - sign-off slack of the rebuilt tile
+     - open: tile rebuilt with the release's thread counts
+   * - 61
+     - The chain order by arrival is taken at SS, while the branches' order can turn at FF, where the wire's share is larger.
+     - medium
+     - The order stays at SS; hold at FF on scan links is repaired by the flow and measured by class.
+     - ``make hold-class``: scan links 55 to 69 hold buffers at global route in the variants of ``tile_clock_3``
+     - passed at global route (``tile_clock_3``)
+   * - 62
+     - The active bank's groups are not tied to the shadow words that they copy, so a word near the centre copying into a far group could lose its ordering at FF.
+     - low
+     - Groups cut by location were kept: taps per shadow word (variant 16 of ``tile_clock_3``) gave more hold buffers (344 against 315), because a word's registers spread over half the tile.
+     - run ``tile_clock_3``
+     - closed
+   * - 63
+     - No routing layer is named for the root run and the free head nets; on M2 and M3 the latency and TT slew would exceed the targets.
+     - low
+     - The estimates use M5's resistance; the routed tile's extracted latency and slew are judged by sign-off.
+     - sign-off clocks of the rebuilt tile
+     - open: tile rebuilt with the release's thread counts
+   * - 64
+     - The specification describes two clock branches with the active bank on the free one, does not name the table bus gate's enable, and gives the setup margin as 5 ps and 20 ps.
+     - low
+     - Enable and clock gating now names three branches and the table bus gate's enable, and the timing budget states 20 ps for the tile.
+     - reading
+     - closed
+   * - 65
+     - The idle list leaves out the clock pins of the root gate, the active gate and the four free registers.
+     - low
+     - Listed (specification, Tile clock tree).
+     - ``make clock-report`` (idle tree cells 0.075 mW a tile at TT)
+     - closed
+   * - 66
+     - At FF the wires take a larger share of each clock path, so a branch fed by a long run (the active bank's gate at the clock pin, or eight taps on one head) was ahead at SS and behind its shadow word at FF: 351 copy paths under the hold margin.
+     - high
+     - Every branch starts at the tile's centre; each order is checked at FF as well as SS by ``make clock-report``.
+     - run ``tile_clock_3`` (variants 5 to 8)
+     - passed at global route
+   * - 67
+     - The shadow bank must follow the active bank that it is copied into and not lag the table bus registers that write it, whose 64 data inputs take hold buffers at the tile's edge: with the table bus late each took two (128), with the shadow early the copy took up to 166.
+     - high
+     - One gate stage and one ``BUFx2`` after every free gate, and a second ``BUFx2`` after each shadow word's gate.
+     - run ``tile_clock_3`` (variants 11 to 17)
+     - passed at global route: 216 hold buffers against 248 (variant 17)
+   * - 68
+     - The tree's cells were added after the supply pins were tied and held as dont_touch first, so global_connect left 172 of them off the supply: sign-off grid and ir failed on the first rebuilt tile.
+     - high
+     - The structure is tied before it is held.
+     - sign-off grid and ir
+     - open: tile rebuilt with the release's thread counts

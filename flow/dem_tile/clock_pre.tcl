@@ -15,7 +15,8 @@ set leaf_cell BUFx4_ASAP7_75t_L
 set delay_cell BUFx2_ASAP7_75t_L
 set leaf_size 14
 set active_cell BUFx24_ASAP7_75t_L
-set active_size 64
+set active_size 40
+set active_tap_cell BUFx8_ASAP7_75t_L
 set columns 4
 
 set block [ord::get_db_block]
@@ -181,10 +182,12 @@ foreach tap $taps {
 # free branch
 # A head at the middle of the tile drives a repeater at the middle of each
 # half, which drives that half's leaf gates, each moved to the middle of its
-# registers with a buffer after it. A gate with fewer registers than a leaf
-# takes a second buffer, since its light leaf would clock them early. The
-# free registers, which take the clock pin itself, hang on the west repeater
-# behind three delay buffers in place of a gate and its buffers.
+# registers with a buffer after it. A shadow word's gate takes a second
+# buffer, which holds the word behind the active bank that it is copied
+# into. A gate with fewer registers than a leaf takes a second buffer too,
+# since its light leaf would clock them early. The free registers, which
+# take the clock pin itself, hang on the west repeater behind three delay
+# buffers in place of a gate and its buffers.
 set free_head [clock_buffer clock_free_head $free_cell $root_net $middle_x $free_y]
 set repeaters {}
 foreach half {0 1} {
@@ -204,6 +207,9 @@ foreach gate $free_gates {
   [$gate findITerm CLK] connect [free_net_at $x]
   set name clock_[regsub -all {[^A-Za-z0-9]+} [regsub -all {^u_table_banks\.|\.u_gate$} [$gate getName] {}] _]
   buffer_driver $name $gate_cell [$gate findITerm GCLK] [expr { $x + $micron }] $y
+  if { [string match *word_gate* [$gate getName]] } {
+    buffer_driver ${name}_shadow $delay_cell [$gate findITerm GCLK] [expr { $x + $micron }] $y
+  }
   if { [llength [loads_of $gated]] < $leaf_size } {
     buffer_driver ${name}_delay $delay_cell [$gate findITerm GCLK] [expr { $x + $micron }] $y
   }
@@ -223,10 +229,10 @@ if { [llength $free_registers] } {
 }
 
 # active bank
-# Its gate sits at the middle of its registers and drives a head buffer
-# beside it, which feeds taps that clock groups of 64 registers directly.
-# The bank is thus clocked one stage ahead of the gated branch and ahead of
-# the shadow bank that it copies.
+# Its gate sits at the middle of its registers and drives two head buffers
+# beside it, one for each half of the bank. Each head feeds taps that clock
+# groups of 40 registers directly, so the bank is clocked one stage ahead of
+# the gated branch and ahead of the shadow bank that it copies.
 set active_net [[$active_gate findITerm GCLK] getNet]
 set active_loads [loads_of $active_net]
 lassign [middle_of $active_loads] x y
@@ -234,11 +240,17 @@ $active_gate setLocation $x $y
 $active_gate setPlacementStatus PLACED
 [$active_gate findITerm CLK] disconnect
 [$active_gate findITerm CLK] connect $root_net
-buffer_driver clock_active_head $active_cell [$active_gate findITerm GCLK] [expr { $x + 2 * $micron }] $y
+set gate_x $x
+set gate_y $y
+set heads {}
+foreach half {0 1} {
+  lappend heads [clock_buffer clock_active_head_$half $active_cell $active_net [expr { $gate_x + (2 + 2 * $half) * $micron }] $gate_y]
+}
 set part 0
 foreach group [clusters $active_loads $active_size] {
   lassign [middle_of $group] x y
-  set tap [clock_buffer clock_active_tap_$part $active_cell $active_net $x $y]
+  set head [lindex $heads [expr { $x < $gate_x ? 0 : 1 }]]
+  set tap [clock_buffer clock_active_tap_$part $active_tap_cell [output_net $head] $x $y]
   foreach iterm $group {
     $iterm disconnect
     $iterm connect [output_net $tap]
@@ -246,10 +258,12 @@ foreach group [clusters $active_loads $active_size] {
   incr part
 }
 
+# The structure is held from sizing and repair once its supply pins are
+# tied, since global_connect leaves a dont_touch cell alone.
+global_connect
 foreach inst $::clock_structure {
   $inst setDoNotTouch 1
 }
-global_connect
 utl::info FLW 925 "tile clock tree: [llength $::clock_structure] buffers, $leaves of them leaf buffers"
 
 # The flow's tree step calls the tree builder in every case. The whole tree

@@ -86,6 +86,32 @@ proc second_of { name } {
   return ""
 }
 
+# the flop nearest a port among those near the mean arrival
+proc near_mean { flops held port skip } {
+  global block_mean
+  set box [$port getBBox]
+  set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set best ""
+  set best_distance 0
+  foreach inst $flops {
+    set name [$inst getName]
+    if { $inst eq $skip || [second_of $name] ne "" || [dict exists $held $name] } {
+      continue
+    }
+    if { abs([get_property [get_pins "$name/CLK"] arrival_max_rise] - $block_mean) > 10.0 } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr { abs($x - $port_x) + abs($y - $port_y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set step [expr { [info exists ::env(CHAIN_ARRIVAL_STEP)] ? double($::env(CHAIN_ARRIVAL_STEP)) : 20.0 }]
 set all_arrivals {}
 foreach inst [$block getInsts] {
@@ -93,7 +119,7 @@ foreach inst [$block getInsts] {
     lappend all_arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
   }
 }
-set block_mean [expr { [tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals] }]
+set ::block_mean [expr { [tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals] }]
 set reordered 0
 set dropped 0
 foreach entry $::env(SCAN_CHAINS) {
@@ -171,36 +197,19 @@ foreach entry $::env(SCAN_CHAINS) {
     if { [llength $ordered] != [llength $members] } {
       utl::error FLW 963 "chain $index has [llength $ordered] flops ordered of [llength $members]"
     }
-    # chain tail
-    # The last flop drives scan_out and so counts as a port register, which
-    # must sit near the mean clock arrival, while the order would end the
-    # chain on its earliest leaf. The flop nearest scan_out among those
-    # within 10 ps of the mean at SS, and outside any synchronizer, ends it.
-    set out_box [[$block findBTerm $scan_out] getBBox]
-    set out_x [expr { ([$out_box xMin] + [$out_box xMax]) / 2 }]
-    set out_y [expr { ([$out_box yMin] + [$out_box yMax]) / 2 }]
-    set best ""
-    foreach inst $ordered {
-      set name [$inst getName]
-      if { [second_of $name] ne "" || [dict exists $held $name] } {
-        continue
-      }
-      set arrival [get_property [get_pins "$name/CLK"] arrival_max_rise]
-      if { abs($arrival - $block_mean) > 10.0 } {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set distance [expr { abs($x - $out_x) + abs($y - $out_y) }]
-      if { $best eq "" || $distance < $best_distance } {
-        set best $inst
-        set best_distance $distance
-      }
+    # chain ends
+    # The last flop drives scan_out and the first takes scan_in, so both
+    # count as port registers, which must sit near the mean clock arrival,
+    # while the order would start each chain on its latest leaf and end it
+    # on its earliest. The flop nearest each port among those within 10 ps
+    # of the mean at SS, and outside any synchronizer, takes that end.
+    set tail_flop [near_mean $ordered $held [$block findBTerm $scan_out] {}]
+    set head_flop [near_mean $ordered $held $scan_in $tail_flop]
+    if { $tail_flop eq "" || $head_flop eq "" } {
+      utl::error FLW 966 "chain $index has no two flops within 10 ps of the mean clock arrival"
     }
-    if { $best eq "" } {
-      utl::error FLW 966 "chain $index has no flop within 10 ps of the mean clock arrival"
-    }
-    set position [lsearch -exact $ordered $best]
-    set ordered [concat [lreplace $ordered $position $position] [list $best]]
+    set ordered [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $ordered $tail_flop] $head_flop]
+    set ordered [concat [list $head_flop] $ordered [list $tail_flop]]
 
     if { [second_of [[lindex $ordered end] getName]] ne "" } {
       utl::error FLW 964 "chain $index would end on [[lindex $ordered end] getName]"

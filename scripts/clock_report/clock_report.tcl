@@ -14,6 +14,9 @@ set spef [file rootname $::env(REPORT_ODB)].spef
 if { [file exists $spef] } {
   read_spef $spef
   set parasitics extracted
+} elseif { [string match 5_* [file tail $::env(REPORT_ODB)]] } {
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"

@@ -75,6 +75,43 @@ check(len(copies) == 8, f"{len(copies)} copies of {tile.getName()} placed in {to
 check(tile_count["other"] + top_count["other"] == 0, "every logic cell has a known flavour")
 check(slvt <= args.max_slvt, f"SLVT share {slvt:.2f}% of {total} cells, limit {args.max_slvt:g}%")
 
+# cells by kind
+# Clock tree cells are the buffers, inverters and gates reached from the
+# clock ports, hold buffers the cells that the flow's hold repair names.
+def clock_tree(design):
+    found = set()
+    nets = [bterm.getNet() for bterm in design.getBTerms()
+            if bterm.getSigType() == "CLOCK" or bterm.getName() in ("clk_core", "clk_ahb")]
+    nets = [net for net in nets if net is not None]
+    while nets:
+        net = nets.pop()
+        for iterm in net.getITerms():
+            instance = iterm.getInst()
+            if iterm.isOutputSignal() or instance.getName() in found:
+                continue
+            master = instance.getMaster().getName()
+            if master.startswith(("BUF", "INV", "CKINV", "HB", "ICG")):
+                found.add(instance.getName())
+                for output in instance.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        nets.append(output.getNet())
+    return found
+
+
+def kinds(design, cells):
+    tree = clock_tree(design)
+    clock = sum(1 for instance in cells if instance.getName() in tree)
+    hold = sum(1 for instance in cells if instance.getName() not in tree and instance.getName().startswith("hold"))
+    return clock, hold, len(cells) - clock - hold
+
+
+tile_kinds = kinds(tile, tile_cells)
+top_kinds = kinds(top, top_cells)
+both = [top_kinds[index] + len(copies) * tile_kinds[index] for index in range(3)]
+print(f"note  cells over both levels {sum(both)}: clock tree {both[0]} (tile {tile_kinds[0]}, top {top_kinds[0]}), "
+      f"hold buffers {both[1]} (tile {tile_kinds[1]}, top {top_kinds[1]}), other {both[2]} "
+      f"(tile {tile_kinds[2]}, top {top_kinds[2]})")
+
 # tile utilization
 core = tile.getCoreArea()
 core_area = core.dx() * core.dy() / micron ** 2
