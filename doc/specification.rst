@@ -527,16 +527,17 @@ branch starts from the same point after the same wire.
      - four taps (``BUFx16f``), one at the middle of each 29 um column on
        the middle row
    * - active bank
-     - active gate, ``BUFx24`` head
+     - active gate, two ``BUFx24`` heads
      - middle of the bank
-     - eight taps (``BUFx24``), each at the middle of a group of 62 bank
-       registers, which it clocks directly
+     - 13 taps (``BUFx8``), each at the middle of a group of at most 40
+       bank registers in its head's half, which it clocks directly
    * - free branch
      - ``BUFx12f`` head
      - tile centre, two rows up
      - a repeater (``BUFx12f``) at the middle of each half, which drives
        that half's leaf gates, each moved to the middle of its registers
-       with a ``BUFx2`` after it
+       with a ``BUFx2`` after it, and a second one after a shadow word's
+       gate
    * - leaves
      - ``BUFx4``
      - at the middle of their registers
@@ -554,10 +555,11 @@ called by the flow's tree step, and it is given a net with a single
 register, which it leaves alone.
 
 Every gated register sees the root, the root gate, the head, a tap and a
-leaf. Every shadow and table bus register sees the root, the free head, a
-repeater, its leaf gate, a buffer and a leaf, so the free branch meets the
-gated one without the tree builder's delay buffers. The active bank has one
-stage fewer than the gated branch and two fewer than the shadow bank,
+leaf. Every table bus register sees the root, the free head, a repeater,
+its leaf gate, a buffer and a leaf, so the free branch meets the gated one
+without the tree builder's delay buffers, and a shadow register one buffer
+more. The active bank has one stage fewer than the gated branch and three
+fewer than the shadow bank,
 because it is written only by the copy from the shadow bank at a swap: a
 path with no logic but the synchronous clear, between gates whose clock
 paths part at the tile's centre. Balanced, the copy took two thirds of the
@@ -567,8 +569,10 @@ the same time for setup, although the tile's worst setup paths start at
 the weight copies (Timing budget). The shadow bank is written from the
 table bus registers, so it must not be much later than they are, and
 their 64 data inputs each need one hold buffer at the tile's edge already.
-With one gate stage in every free path, the order at FF is active bank,
-gated branch and table bus, shadow bank. The wires take a larger share of
+With one gate stage and one buffer in every free path, and a second
+buffer for the shadow words, the order at FF is active bank, gated branch
+and table bus, shadow bank (122, 132, 133 and 145 ps at global route in
+run ``tile_clock_3``). The wires take a larger share of
 each path at FF, where they do not scale with the corner, so the order is
 checked at FF as well as SS.
 
@@ -583,7 +587,7 @@ registers still run. The tree's figures after the tree and after routing
 are in run ``tile_clock_3``.
 
 Each chain is then ordered again by clock arrival at SS in steps of 5 ps, as
-at the top.
+at the top, and its first and last flops are taken near the mean (Scan).
 
 Scan
 ~~~~
@@ -596,10 +600,12 @@ compute-domain flops are walked along vertical stripes of 5.4 um and cut into
 chains 32 to 36, and its fabric-domain flops form chain 37. A synchronizer's
 first stage is put into its chain directly before its own second stage, so
 that it drives nothing else and never ends a chain. The order by arrival
-would end each of the tile's chains on the early active bank, and a chain's
-last flop drives ``scan_out`` and counts as a port register. Each chain
-therefore ends on the flop nearest its ``scan_out`` pin among those within
-10 ps of the mean arrival at SS and outside any synchronizer.
+would start each of the tile's chains on its latest leaf and end it on its
+earliest, and a chain's first flop takes ``scan_in`` and its last drives
+``scan_out``, so both count as port registers. Each chain therefore starts
+on the flop nearest its ``scan_in`` pin and ends on the flop nearest its
+``scan_out`` pin among those within 10 ps of the mean arrival at SS and
+outside any synchronizer.
 
 Timing budget
 ~~~~~~~~~~~~~

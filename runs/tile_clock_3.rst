@@ -12,7 +12,7 @@ gated head with four column taps, a free head with a repeater in each half,
 the active bank's own head and taps, and leaf buffers of at most 14
 registers placed at the middle of groups cut from each tap's registers.
 
-Each variant below was built from the same placed database (the commit's
+Each variant below was built from one placed database (the commit's
 ``3_6_place_repair_timing.odb``, unchanged from release 1.1) through the
 flow's tree step on 4 or 6 threads, and judged with ``make clock-report``
 (``scripts/clock_report``): register arrivals by branch at SS and FF, the
@@ -99,46 +99,91 @@ Variants
      - as 12, second ``BUFx2`` on the swap flag, three on the free registers
      - 207.1
      - 109.7, 128.2, 127.0
-     - taken: 193 hold buffers after the tree
+     - 193 hold buffers after the tree, but 315 once global route added 122, 112 of them on the copy
+   * - 16
+     - an active tap for each shadow word's registers
+     - -
+     - -
+     - 344 hold buffers at global route: a word's registers spread over half the tile
+   * - 17
+     - as 15, a second ``BUFx2`` after each shadow word's gate
+     - 219.0 (global route)
+     - 119.9, 145.2, 133.3 (global route)
+     - 216 hold buffers at global route; the active bank's clock pins 67.5 ps at TT
+   * - 19
+     - as 17, two active heads beside the gate
+     - 218.9 (global route)
+     - 123.1, 145.2, 133.3 (global route)
+     - 218 hold buffers; clock pins still 64.8 ps at TT on taps of 62 registers
+   * - 20
+     - as 19, ``BUFx24`` taps of 32 registers
+     - 218.9 (global route)
+     - 127.5, 145.3, 133.3 (global route)
+     - 353 hold buffers: 16 taps of 2.4 fF made the heads slow (93 ps at a tap's input)
+   * - 21
+     - as 19, ``BUFx8`` taps of 32 registers
+     - 217.9 (global route)
+     - 121.8, 145.1, 133.3 (global route)
+     - 189 hold buffers, clock pins 52.8 ps at TT
+   * - 22
+     - as 19, ``BUFx8`` taps of 40 registers
+     - 218.9 (global route)
+     - 122.3, 144.8, 133.3 (global route)
+     - taken: 188 hold buffers, clock pins 52.8 ps at TT
 
-Variant 15 is the committed tree. After the tree, at SS, its port
-registers' mean is 212.1 ps, spread from -13.3 to +34.2 ps around it (the
-latest are chain heads, ordered latest first), and every register lies
-between 164.4 and 246.9 ps. At TT the worst clock pin slew is 48.8 ps, and
-the worst tree buffer input 64.4 ps (the first active tap, which is no
-register's clock pin).
+Variant 15 was taken through routing, the ECO and sign-off on 5 and 8
+threads. Its tile wrote a port register latency of 198.0 ps at SS beside
+its slow view (release 1.1: 270.8 ps), and sign-off passed its setup
+(+6.2 ps), hold (+12.5 ps), clocks and power (3.08 mW against 3.69 mW), but
+failed grid and ir: the tree's 172 cells were held as dont_touch before
+global_connect ran, which leaves such cells alone, so their supply pins
+were on no net. The structure is now tied to the supply before it is held.
+
+Variant 22 is the committed tree. At global route, against release 1.1's
+tile at the same stage:
 
 .. code-block:: text
 
-   ARRIVAL u_active_gate      n   496 mean  176.3 min  164.4 max  186.9
-   ARRIVAL u_root_gate.u_gate n  1288 mean  207.1 min  200.2 max  214.3
-   ARRIVAL u_word_gate        n   496 mean  224.3 min  206.3 max  246.9
-   ARRIVAL u_table_bus_gate.u_gate n    67 mean  216.7 min  216.1 max  217.4
-   PORTS n 171 mean 212.1 spread -13.3 to 34.2 from the mean
-   CELLS 172 buffers and inverters, 12 gates: BUFx12f 4 BUFx16f 5 BUFx24 9 BUFx2 14 BUFx4 140
-   POWER tree cells mW: ahead of the gates 0.0717, behind the root gate 0.3958, behind leaf gates 0.4169; running (root gate open) 0.4675, idle 0.0717
+   REPORT 5_1_grt.odb corner slow parasitics global route estimate
+   ARRIVAL all                n  2352 mean  223.5 min  191.7 max  276.3
+   PORTS n 171 mean 222.5 spread -14.8 to 5.7 from the mean
+   CELLS 186 buffers and inverters, 12 gates: BUFx12f 4 BUFx16f 5 BUFx24 2 BUFx2 22 BUFx4 140 BUFx8 13
+   POWER tree cells mW: ahead of the gates 0.0749, behind the root gate 0.4165, behind leaf gates 0.4249; running (root gate open) 0.4914, idle 0.0749
+   SLEW clock pins: worst 52.8 ps at u_table_banks.u_active_gate.u_gate/CLK
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, after the tree
-     - v1.1
-     - variant 15
+   * - Figure, at global route
+     - release 1.1
+     - variant 22
    * - buffers and inverters
      - 366 (145 dummy loads)
-     - 172 (none)
+     - 186 (none)
    * - port registers' mean latency at SS (ps)
-     - 340.5
-     - 212.1
+     - 355.0
+     - 222.5
+   * - port registers' spread around their mean at SS (ps)
+     - -7.5 to +12.8
+     - -14.8 to +5.7
+   * - all registers at SS (ps)
+     - 288.6 to 367.8
+     - 191.7 to 276.3
    * - tree cells running, per tile at TT (mW)
-     - 1.337
-     - 0.468
+     - 1.374
+     - 0.491
    * - tree cells in idle, per tile at TT (mW)
-     - 0.442
-     - 0.072
-   * - hold buffers after the tree
-     - 238
-     - 193
+     - 0.448
+     - 0.075
+   * - worst clock pin slew at TT (ps)
+     - 29.7
+     - 52.8
+   * - hold buffers (in the database)
+     - 248
+     - 188
+   * - setup slack at SS, flow (ps)
+     - +20.1
+     - +20.3
 
 The power figures are the timer's for the tree's cells with the clock's
 own activity, including the clock nets each cell drives, split by the gate
@@ -165,7 +210,8 @@ late, each of its 64 data inputs needs two hold buffers instead of one
 Not run
 -------
 
-No variant but 11 was taken through global route, and none was routed or
-signed off here. The routed figures are those of the tile's build that
-follows. The chain order is taken at SS, as before, and the order's hold at
+Variants 1 to 15 were judged after the tree, and 11 and 15 to 22 at global
+route, with the report reading global-route parasitics there. Only variant
+15 was routed and signed off here. The committed tree's routed figures are
+those of the tile's build that follows, on the release's thread count. The chain order is taken at SS, as before, and the order's hold at
 FF is left to the repair.
