@@ -38,7 +38,11 @@ foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endp
 }
 set latencies {}
 foreach name [dict keys $port_registers] {
-  set clock_pin [get_pins $name/CLK]
+  # clock gating checks and macros end port paths too, and have no CLK pin
+  set clock_pin [get_pins -quiet $name/CLK]
+  if { $clock_pin eq "" } {
+    continue
+  }
   lappend latencies [expr { ([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2 }]
 }
 if { [llength $latencies] == 0 } {
