@@ -182,7 +182,7 @@ abstract_source ?= 6_final
 abstract_odb = $(if $(filter 6_final,$(abstract_source)),$(final_results),$(results))/$(abstract_source).odb
 abstract: $(final_results)/$(BLOCK).lef $(addprefix $(final_results)/$(BLOCK)_,slow.lib typ.lib fast.lib)
 
-$(stamps)/abstract: $(abstract_odb) constraints/$(BLOCK)_func.sdc flow/lib/liberty_view.tcl flow/lib/lef_view.tcl FORCE
+$(stamps)/abstract: $(abstract_odb) constraints/$(BLOCK)_func.sdc flow/lib/liberty_view.tcl flow/lib/view_ocv.tcl flow/lib/view_ocv.py flow/lib/lef_view.tcl FORCE
 	$(call stamp,$(abstract_source))
 
 $(final_results)/$(BLOCK).lef: $(stamps)/abstract
@@ -192,11 +192,14 @@ $(final_results)/$(BLOCK).lef: $(stamps)/abstract
 # Each corner is written in a session of its own, since with several corners
 # loaded every view gets the slow clock-to-output. The driving cells are left
 # out, because write_timing_model counts the clock port's driver into every arc.
+# The session also measures what the derates add to each check arc, and
+# view_ocv.py writes that into the view.
 $(final_results)/$(BLOCK)_%.lib: $(stamps)/abstract
 	mkdir -p $(objects)
 	sed '/^set_driving_cell/d' constraints/$(BLOCK)_func.sdc > $(objects)/view_$*.sdc
 	$(orfs) CORNERS=$* run RUN_SCRIPT=$(CURDIR)/flow/lib/liberty_view.tcl RUN_LOG_NAME_STEM=liberty_view_$* \
-	  VIEW_ODB=$(abstract_odb) VIEW_SDC=$(objects)/view_$*.sdc VIEW_LIB=$@
+	  VIEW_ODB=$(abstract_odb) VIEW_SDC=$(objects)/view_$*.sdc VIEW_LIB=$@ VIEW_OCV=$(objects)/view_ocv_$*.txt
+	python3 flow/lib/view_ocv.py $(objects)/view_ocv_$*.txt $@
 
 # tile views at the top
 # The tile's own make keeps its views current, and the top's stamp takes
@@ -401,15 +404,6 @@ handoff-level:
 	for corner in slow typ fast; do \
 	  tclsh scripts/handoff/supply_pins.tcl $(final_results)/$(BLOCK).lef $(final_results)/$(BLOCK)_$$corner.lib \
 	    $(handoff_dir)/$(BLOCK)_$$corner.lib || exit 1; \
-	done
-	# The views' check arcs take the on-chip variation that write_timing_model
-	# leaves out, timed with the constraints that the views were written with.
-	mkdir -p $(objects)
-	sed '/^set_driving_cell/d' constraints/$(BLOCK)_func.sdc > $(objects)/view_ocv.sdc
-	for corner in slow typ fast; do \
-	  $(orfs) CORNERS=$$corner $(handoff_abstract_vars) run RUN_SCRIPT=$(CURDIR)/scripts/handoff/view_ocv.tcl RUN_LOG_NAME_STEM=handoff_ocv_$$corner \
-	    OCV_ODB=$(final_results)/6_final.odb OCV_SDC=$(objects)/view_ocv.sdc OCV_OUT=$(objects)/view_ocv_$$corner.txt || exit 1; \
-	  python3 scripts/handoff/view_ocv.py $(objects)/view_ocv_$$corner.txt $(handoff_dir)/$(BLOCK)_$$corner.lib || exit 1; \
 	done
 	scripts/handoff/manifest.sh $(BLOCK) $(build) $(handoff_dir)
 

@@ -53,3 +53,9 @@ set channel [open [file rootname $::env(VIEW_LIB)].latency w]
 puts $channel [format %.3f $latency]
 close $channel
 utl::info FLW 935 "[llength $latencies] port registers, mean clock latency [format %.1f $latency] ps"
+
+# derates
+# write_timing_model leaves the derates out, so the check arcs are timed
+# again with and without them, for view_ocv.py to grow the view by the
+# difference.
+source $::env(PROJECT_FLOW)/view_ocv.tcl

@@ -77,7 +77,7 @@ corner_line() {
   corner_line typ TT
   corner_line fast FF
   echo "           The Liberty views' setup and hold arcs include the 5% on-chip variation of the"
-  echo "           functional constraints (scripts/handoff/view_ocv.tcl); their delay arcs are nominal,"
+  echo "           functional constraints (flow/lib/view_ocv.tcl); their delay arcs are nominal,"
   echo "           to be derated by the integrator like any cell's."
   echo "parasitics $block.spef for SS, TT and FF. Sign-off extracts every corner with the kit's one rule"
   echo "           set (rcx_patterns.rules, model 0), so the three corners share one extraction."

@@ -1,17 +1,8 @@
-"""Grows the check arcs of a hand-off Liberty view by the table that
-scripts/handoff/view_ocv.tcl wrote for its corner.
-
-    python3 view_ocv.py TABLE VIEW.lib
-
-Each input's setup_rising and hold_rising constraint grows by the table's
-figure for a rising (rise_constraint) and a falling (fall_constraint) input.
-The view is rewritten in place, with a comment that names this script. It
-fails on a check in the view that the table does not give, on a table row
-that matches no arc, and on an arc that is not a single value.
-"""
 import re
 import sys
 
+if len(sys.argv) != 3:
+    sys.exit("usage: view_ocv.py TABLE VIEW.lib")
 table_path, view_path = sys.argv[1:3]
 growth = {}
 with open(table_path) as table:
@@ -68,7 +59,7 @@ if failures:
     print(f"VIEW OCV FAIL: {len(failures)} problems")
     sys.exit(1)
 result = "".join(out)
-result = result.replace("library (", "/* check arcs grown by the on-chip variation of the functional constraints (scripts/handoff/view_ocv.py) */\nlibrary (", 1)
+result = result.replace("library (", "/* check arcs grown by the on-chip variation of the functional constraints (flow/lib/view_ocv.py) */\nlibrary (", 1)
 open(view_path, "w").write(result)
 largest = max(growth.values())
 print(f"view ocv: {len(used)} check arcs of {view_path} grown, by {largest:.1f} ps at most")

@@ -1,25 +1,3 @@
-# On-chip variation in the hand-off timing views.
-#
-# write_timing_model leaves the timing derates out: timed alone at FF, the
-# tile's hold requirement at swap_arm was 12.4 ps larger with the 5% derates
-# than in its view. This script times each input from the block's clock pin,
-# with the derates of the functional constraints and without them, and
-# writes the difference of each port's worst setup and hold slack, for a
-# rising and a falling input, as the amount that the view's check arcs at
-# that corner must grow. The delay arcs are left as they are: an integrator
-# derates them like any cell's.
-#
-# Run through the flow's 'run' target with one corner loaded:
-#   OCV_ODB final database, OCV_SDC functional constraints, OCV_OUT table
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(OCV_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef [file rootname $::env(OCV_ODB)].spef
-set ::clock_tree_built 1
-read_sdc $::env(OCV_SDC)
-set_propagated_clock [all_clocks]
-
 # Each input is counted from its clock's edge at the block's pin, as the
 # view counts it, in place of the budget's reference register.
 if { ![info exists ::clock_arrival::referenced] } {
@@ -38,6 +16,7 @@ dict for {pin clocks} $::clock_arrival::referenced {
     lappend inputs $port
   }
 }
+
 # Inputs without a reference register, such as the resets, which only a
 # maximum delay bounds, are timed as the constraints give them.
 set clock_ports {}
@@ -77,6 +56,7 @@ proc worst_slacks { inputs } {
   return $found
 }
 
+# check arcs with and without the derates
 set derated [worst_slacks $inputs]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
@@ -90,8 +70,8 @@ foreach cell [get_lib_cells -quiet */fakeram_256x64] {
 }
 set plain [worst_slacks $inputs]
 
-set file [open $::env(OCV_OUT) w]
-puts $file "# written by scripts/handoff/view_ocv.tcl: port, input edge, check, growth of the view's constraint in ps, slack with and without the derates in ps"
+set file [open $::env(VIEW_OCV) w]
+puts $file "# port, input edge, check, growth of the view's constraint in ps, slack with and without the derates in ps"
 set counted 0
 dict for {key slack} $derated {
   if { ![dict exists $plain $key] } {
