@@ -182,8 +182,15 @@ abstract_source ?= 6_final
 abstract_odb = $(if $(filter 6_final,$(abstract_source)),$(final_results),$(results))/$(abstract_source).odb
 abstract: $(final_results)/$(BLOCK).lef $(addprefix $(final_results)/$(BLOCK)_,slow.lib typ.lib fast.lib)
 
+# The top drives each tile's clock pin from a BUFx12f tap. Its edge there
+# (ps at SS, TT and FF) is the mean over the eight pins of release 1.1's
+# top, which ranged 27.6 to 29.4 ps at SS and 16.1 to 18.2 ps at FF.
+ifeq ($(BLOCK),dem_tile)
+view_clock_transition = slow 28.5 typ 21 fast 17
+endif
+
 $(stamps)/abstract: $(abstract_odb) constraints/$(BLOCK)_func.sdc flow/lib/liberty_view.tcl flow/lib/view_ocv.tcl flow/lib/view_ocv.py flow/lib/lef_view.tcl FORCE
-	$(call stamp,$(abstract_source))
+	$(call stamp,$(abstract_source) $(view_clock_transition))
 
 $(final_results)/$(BLOCK).lef: $(stamps)/abstract
 	mkdir -p $(final_results)
@@ -198,7 +205,8 @@ $(final_results)/$(BLOCK)_%.lib: $(stamps)/abstract
 	mkdir -p $(objects)
 	sed '/^set_driving_cell/d' constraints/$(BLOCK)_func.sdc > $(objects)/view_$*.sdc
 	$(orfs) CORNERS=$* run RUN_SCRIPT=$(CURDIR)/flow/lib/liberty_view.tcl RUN_LOG_NAME_STEM=liberty_view_$* \
-	  VIEW_ODB=$(abstract_odb) VIEW_SDC=$(objects)/view_$*.sdc VIEW_LIB=$@ VIEW_OCV=$(objects)/view_ocv_$*.txt
+	  VIEW_ODB=$(abstract_odb) VIEW_SDC=$(objects)/view_$*.sdc VIEW_LIB=$@ VIEW_OCV=$(objects)/view_ocv_$*.txt \
+	  VIEW_CLOCK_TRANSITION="$(view_clock_transition)"
 	python3 flow/lib/view_ocv.py $(objects)/view_ocv_$*.txt $@
 
 # tile views at the top

@@ -17,6 +17,27 @@ if { $built } {
   set_propagated_clock [all_clocks]
 }
 
+# clock edge at the pin
+# Without a driving cell the clock pin sees an ideal edge, which makes the
+# first tree stage faster than the top's tap drives it. The edge that the
+# top gives the pin is set as a transition alone, since a driving cell's own
+# delay would be counted into every arc.
+if { [env_var_exists_and_non_empty VIEW_CLOCK_TRANSITION] } {
+  set clock_transition [dict get $::env(VIEW_CLOCK_TRANSITION) $::env(CORNERS)]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set_input_transition $clock_transition [get_ports $clock_ports]
+  utl::info FLW 961 "clock pins timed with a $clock_transition ps edge"
+}
+
+# timing model
+# write_timing_model comes ahead of any other timing in the session, since
+# arrivals found before it kept their derates in its clock-to-output arcs
+# (14 ps more at SS).
 set library [file rootname [file tail $::env(VIEW_LIB)]]
 write_timing_model -library_name $library -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIB)
 utl::info FLW 960 "$library written from [file tail $::env(VIEW_ODB)] with corner $::env(CORNERS)"
@@ -24,7 +45,11 @@ utl::info FLW 960 "$library written from [file tail $::env(VIEW_ODB)] with corne
 # port registers' clock latency
 # The top clocks its own port registers to meet the tile's, and the views'
 # clock tree paths span every register, so the mean latency of the registers
-# on port paths is written beside the view.
+# on port paths is written beside the view. It is taken with the ideal edge
+# at the pin, which the top's clock trim was built with.
+if { [info exists clock_transition] } {
+  set_input_transition 0 [get_ports $clock_ports]
+}
 set port_registers {}
 set inputs [all_inputs -no_clocks]
 foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
@@ -53,6 +78,9 @@ set channel [open [file rootname $::env(VIEW_LIB)].latency w]
 puts $channel [format %.3f $latency]
 close $channel
 utl::info FLW 935 "[llength $latencies] port registers, mean clock latency [format %.1f $latency] ps"
+if { [info exists clock_transition] } {
+  set_input_transition $clock_transition [get_ports $clock_ports]
+}
 
 # derates
 # write_timing_model leaves the derates out, so the check arcs are timed
