@@ -199,8 +199,8 @@ $(final_results)/$(BLOCK).lef: $(stamps)/abstract
 # Each corner is written in a session of its own, since with several corners
 # loaded every view gets the slow clock-to-output. The driving cells are left
 # out, because write_timing_model counts the clock port's driver into every arc.
-# The session also measures what the derates add to each check arc, and
-# view_ocv.py writes that into the view.
+# The session also times each check arc with the derates over a range of
+# input transitions, and view_ocv.py makes the arc a table of them.
 $(final_results)/$(BLOCK)_%.lib: $(stamps)/abstract
 	mkdir -p $(objects)
 	sed '/^set_driving_cell/d' constraints/$(BLOCK)_func.sdc > $(objects)/view_$*.sdc

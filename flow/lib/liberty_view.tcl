@@ -82,8 +82,8 @@ if { [info exists clock_transition] } {
   set_input_transition $clock_transition [get_ports $clock_ports]
 }
 
-# derates
-# write_timing_model leaves the derates out, so the check arcs are timed
-# again with and without them, for view_ocv.py to grow the view by the
-# difference.
+# derates and input edges
+# write_timing_model leaves the derates out and times the inputs from an
+# ideal edge, so the check arcs are timed again, for view_ocv.py to write
+# into the view.
 source $::env(PROJECT_FLOW)/view_ocv.tcl

@@ -56,8 +56,20 @@ proc worst_slacks { inputs } {
   return $found
 }
 
-# check arcs with and without the derates
-set derated [worst_slacks $inputs]
+# check arcs
+# write_timing_model gives each check one figure, timed with the derates
+# left out and an ideal edge at the input, where the top's long wires bring
+# edges of 20 to 280 ps to the tile's pins at SS (release 1.1). Each check is timed again
+# with the derates at a range of input transitions, and the view gets a table
+# over the constrained pin's transition, grown from its own figure by the
+# slack that each transition and the derates take.
+set transitions {0 20 50 100 200 400}
+set derated {}
+foreach transition $transitions {
+  set_input_transition $transition [get_ports $inputs]
+  lappend derated [worst_slacks $inputs]
+}
+set_input_transition 0 [get_ports $inputs]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set_timing_derate -early 1.0 -cell_delay
@@ -69,23 +81,30 @@ foreach cell [get_lib_cells -quiet */fakeram_256x64] {
   set_timing_derate -late 1.0 -cell_delay $cell
 }
 set plain [worst_slacks $inputs]
+if { [dict size $plain] != [dict size [lindex $derated 0]] } {
+  utl::error FLW 993 "[dict size $plain] checks timed without the derates, [dict size [lindex $derated 0]] with them"
+}
 
 set file [open $::env(VIEW_OCV) w]
-puts $file "# port, input edge, check, growth of the view's constraint in ps, slack with and without the derates in ps"
+puts $file "# port, input edge, check, growth of the view's constraint in ps at each input transition"
+puts $file "transitions $transitions"
 set counted 0
-dict for {key slack} $derated {
-  if { ![dict exists $plain $key] } {
-    utl::error FLW 993 "$key is timed with the derates only"
+dict for {key slack} $plain {
+  set growths {}
+  foreach slacks $derated {
+    if { ![dict exists $slacks $key] } {
+      utl::error FLW 993 "$key is timed without the derates only"
+    }
+    lappend growths [format %.4f [expr { $slack - [dict get $slacks $key] }]]
   }
-  set growth [expr { [dict get $plain $key] - $slack }]
-  if { $growth < -0.05 } {
-    utl::error FLW 994 "the derates make $key [format %.2f [expr { -$growth }]] ps easier"
+  if { [lindex $growths 0] < -0.05 } {
+    utl::error FLW 994 "the derates make $key [format %.2f [expr { -[lindex $growths 0] }]] ps easier"
   }
-  puts $file [format "%s %.4f %.4f %.4f" $key [expr { max(0.0, $growth) }] $slack [dict get $plain $key]]
+  puts $file "$key $growths"
   incr counted
 }
-close $file
 if { $counted == 0 } {
   utl::error FLW 995 "no input reaches a register"
 }
-utl::info FLW 996 "$counted checks of [llength $inputs] inputs measured with and without the derates at $::env(CORNERS)"
+close $file
+utl::info FLW 996 "$counted checks of [llength $inputs] inputs timed with and without the derates, with the derates at [llength $transitions] input transitions, at $::env(CORNERS)"
