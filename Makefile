@@ -200,7 +200,8 @@ $(final_results)/$(BLOCK).lef: $(stamps)/abstract
 # loaded every view gets the slow clock-to-output. The driving cells are left
 # out, because write_timing_model counts the clock port's driver into every arc.
 # The session also times each check arc with the derates over a range of
-# input transitions, and view_ocv.py makes the arc a table of them.
+# input transitions and each output's shortest path, and view_ocv.py writes
+# them into the view.
 $(final_results)/$(BLOCK)_%.lib: $(stamps)/abstract
 	mkdir -p $(objects)
 	sed '/^set_driving_cell/d' constraints/$(BLOCK)_func.sdc > $(objects)/view_$*.sdc

@@ -82,8 +82,9 @@ if { [info exists clock_transition] } {
   set_input_transition $clock_transition [get_ports $clock_ports]
 }
 
-# derates and input edges
-# write_timing_model leaves the derates out and times the inputs from an
-# ideal edge, so the check arcs are timed again, for view_ocv.py to write
+# derates, input edges and shortest paths
+# write_timing_model leaves the derates out, times the inputs from an ideal
+# edge and gives each output the delay of its longest path alone, so the
+# check arcs and the shortest paths are timed again, for view_ocv.py to write
 # into the view.
 source $::env(PROJECT_FLOW)/view_ocv.tcl

@@ -86,7 +86,7 @@ if { [dict size $plain] != [dict size [lindex $derated 0]] } {
 }
 
 set file [open $::env(VIEW_OCV) w]
-puts $file "# port, input edge, check, growth of the view's constraint in ps at each input transition"
+puts $file "# port, input edge, check, growth of the view's constraint in ps at each input transition; port, output edge, shortest, spread, longest and shortest arrival in ps"
 puts $file "transitions $transitions"
 set counted 0
 dict for {key slack} $plain {
@@ -106,5 +106,34 @@ dict for {key slack} $plain {
 if { $counted == 0 } {
   utl::error FLW 995 "no input reaches a register"
 }
+
+# shortest paths to the outputs
+# write_timing_model gives each output one clock-to-output arc, from its
+# longest path, which the top then reads for hold too. The view gets a second
+# arc shorter by the spread between the longest and the shortest path, both
+# without the derates. Paths from the inputs are left out, as the view leaves
+# them out.
+set_false_path -from [get_ports $inputs]
+set outputs 0
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    set longest [find_timing_paths -${edge}_to $port -path_delay max]
+    if { [llength $longest] == 0 } {
+      continue
+    }
+    set late [get_property [lindex [get_property [lindex $longest 0] points] end] arrival]
+    set shortest [find_timing_paths -${edge}_to $port -path_delay min]
+    if { [llength $shortest] == 0 } {
+      utl::error FLW 997 "$name $edge has a longest path and no shortest one"
+    }
+    set early [get_property [lindex [get_property [lindex $shortest 0] points] end] arrival]
+    if { $early > $late + 0.05 } {
+      utl::error FLW 998 "the shortest path to $name $edge is longer than the longest"
+    }
+    puts $file [format "%s %s shortest %.4f %.4f %.4f" $name $edge [expr { max(0.0, $late - $early) }] $late $early]
+    incr outputs
+  }
+}
 close $file
-utl::info FLW 996 "$counted checks of [llength $inputs] inputs timed with and without the derates, with the derates at [llength $transitions] input transitions, at $::env(CORNERS)"
+utl::info FLW 996 "$counted checks of [llength $inputs] inputs timed with and without the derates, with the derates at [llength $transitions] input transitions, shortest paths to $outputs output edges, at $::env(CORNERS)"
