@@ -559,16 +559,44 @@ three kinds of functional path. The paths into the channels' port registers
 margin from global route to sign-off (79 of 5,347 at FF, by up to 19 ps):
 the sample inputs, whose reference register sign-off picks at each corner
 apart, and paths between the pipes, feeders and drivers of opposite strips.
-The paths into the tiles take 17 ps more, because the tile's views leave
-out the derates (12.4 ps at FF at ``swap_arm``) and see an ideal edge at the
-clock pin (4.3 ps for the 18 ps edge that the top drives). The paths into
-the SRAMs take 40 ps more, because their clock pins join the tree after it
-is built and came out later once routed. The shift paths between
-neighbours on a chain lose none of this, so the top repairs hold in two
-passes: the functional paths with the extra uncertainty and the scan inputs
-excepted, then every path with sign-off's 8 ps. In one pass the extra 15 ps
-took a buffer into each of 389 scan inputs whose two registers share a leaf
-net (run ``hold_class_1``).
+The paths into the tiles take 3 ps more, for what the tile's views leave
+out (below). The paths into the SRAMs take 40 ps more, because their clock
+pins join the tree after it is built and came out later once routed. The
+shift paths between neighbours on a chain lose none of this, so the top
+repairs hold in two passes: the functional paths with the extra uncertainty
+and the scan inputs excepted, then every path with sign-off's 8 ps. In one
+pass the extra 15 ps took a buffer into each of 389 scan inputs whose two
+registers share a leaf net (run ``hold_class_1``).
+
+The top is built and signed off with the tile's Liberty views, which
+``write_timing_model`` writes without the derates, from an ideal edge at
+every pin, and with one delay for each output, that of its longest path.
+The session that writes a view therefore corrects it. The clock pin is
+timed with the edge that the top's ``BUFx12f`` tap gives it, the mean over
+the eight pins: 28.5, 21 and 17 ps at SS, TT and FF. Every setup and hold
+arc is timed again with the derates at input transitions from 0 to 400 ps
+and becomes a table over the data pin's transition, since the top's wires
+bring edges of 20 to 280 ps to the tile's pins at SS. Each clocked output
+gets a second arc from its shortest path, which the top takes for hold. The
+delay arcs stay without derates, because the top derates them as it does
+any cell's.
+
+Against flat timing of release 1.1's layouts the corrected views read the
+top's ten worst paths of each kind across the tile boundary within 5.2 ps,
+and the paths through every functional data pin of the eight tiles within
+7.1 ps (run ``tile_views_1``). Hold into the tiles reads from 2.0 ps
+pessimistic to 1.9 ps optimistic at FF, and up to 3.7 ps optimistic at SS,
+where every such path has at least 141 ps of hold slack flat. The remainder
+at FF is what the views still leave out: each tile's own clock edge, which
+lies between 16.1 and 18.2 ps at FF and moves a hold arc by at most 0.24 ps
+for each picosecond, the interpolation between the table's transitions, and
+the pin's load, which the view lumps into one capacitance where flat timing
+spreads it over the tile's wire.
+
+The extra 3 ps on the paths into the tiles is the measured 1.9 ps rounded
+up, and 1 ps for the clock edge at the tile pins of a rebuilt top to lie up
+to 4 ps from the views' 17 ps. A larger move of that edge calls for new
+views.
 
 ``clk_ahb``'s tree is built in the same call as the compute clock's, which
 balances none of its two gated branches: its 52 gated registers sat about

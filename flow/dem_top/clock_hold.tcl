@@ -30,13 +30,10 @@ proc hold_uncertainty { extra } {
   }
   set_clock_uncertainty -hold [expr { $base + 15 * $extra }] $port_registers
 
-  # The tile's timing views carry no on-chip variation and see an ideal clock
-  # edge at the clock pin, because write_timing_model leaves out the timing
-  # derates and the views are written at zero input slew. Timed alone at FF,
-  # the hold requirement at swap_arm is 12.4 ps larger with the derates and
-  # 4.3 ps larger with an 18 ps edge at the clock pin, as the top drives it, and
-  # flat timing found the top's swap_arm_row paths into the tiles 9.3 ps short
-  # where the views saw them met. The flow repairs hold into the tiles against
-  # 17 ps more uncertainty than sign-off's.
-  set_clock_uncertainty -hold [expr { $base + 17 * $extra }] [get_pins -of_objects [get_cells -filter "ref_name == dem_tile" *] -filter "name == clk_core"]
+  # The tile's views carry the derates, the top's clock edge at the pin and
+  # the data pins' transitions, and read hold into the tiles within 1.9 ps of
+  # flat timing at FF on every pin of release 1.1's top. The flow repairs hold
+  # into the tiles against 3 ps more uncertainty than sign-off's: that and
+  # 1 ps for a clock edge at the tile pins up to 4 ps off the views' 17 ps.
+  set_clock_uncertainty -hold [expr { $base + 3 * $extra }] [get_pins -of_objects [get_cells -filter "ref_name == dem_tile" *] -filter "name == clk_core"]
 }
