@@ -319,9 +319,9 @@ and the run or check that answers it.
    * - 39
      - The tile's Liberty views, written by ``write_timing_model``, carry no timing derates and an ideal edge at the clock pin, so the top read hold into the tiles as met where flat timing found it 9.3 ps short at FF (``swap_arm``).
      - high
-     - The top's flow repairs the paths into the tiles against 17 ps more hold uncertainty at the tiles' clock pins (12.4 ps of derate and 4.3 ps of clock edge, measured at FF). The hand-off views grow their setup and hold arcs by the on-chip variation measured at each corner with and without the derates.
-     - flat timing (``own_checks_3``); hand-off read-back; ``scripts/handoff/view_ocv.py`` seen failing on a table with a row removed
-     - passed: flat timing from the top into the tiles +10.6 ps of hold at FF (``own_checks_3``, against -9.3 ps in ``own_checks_2``); every view read back
+     - The views themselves carry the derates as tables over the data pin's transition, the top's clock edge at the pin and a shortest arc for each output, and the top's flow repairs the paths into the tiles against 3 ps more hold uncertainty for what they still leave out (specification, Timing budget). Until release 1.1 it was 17 ps, with the derates added to the hand-off views alone.
+     - flat timing (``own_checks_3``); the tile-edge comparison (``tile_views_1``); hand-off read-back; ``flow/lib/view_ocv.py`` seen failing on a table with a row removed
+     - views within 5.2 ps of flat timing at the tile's edge, and hold into the tiles within 1.9 ps at FF on every pin (``tile_views_1``); the top is not yet rebuilt with them
    * - 40
      - The flow's merge of the tile into the top's GDS read the tile's kit cells and vias a second time into cells of the same name: 133 kit cells and 9 vias held every shape twice.
      - medium

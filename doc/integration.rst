@@ -234,15 +234,40 @@ Hand-off views
 layout merged), the LEF abstract, Liberty at SS, TT and FF with VDD and VSS
 as supply pins, the netlist with and without supply pins, the SPEF and the
 SDC of each mode, with a manifest that names the commit and the database.
-The Liberty views come from OpenROAD's ``write_timing_model``, which leaves
-the timing derates out and times the block from an ideal edge at its clock
-pin. In the hand-off views the setup and hold arcs are grown by the 5%
-on-chip variation of the functional constraints, measured at each corner
-with and without the derates (the tile's grow by up to 25.8 ps at SS and
-15.0 ps at FF). The delay arcs are nominal, and a chip's own derates apply
-to them as to any cell. The clock pin's edge is still ideal in the views: at
-FF an 18 ps edge at the tile's pin raised a hold requirement by another
-4.3 ps, so hold into the block needs that much margin beyond the view.
+The Liberty views are the flow's own, with the supply pins added, so the top
+is built and signed off with the views that are handed over. They come from
+OpenROAD's ``write_timing_model`` and are corrected in the session that
+writes them, as the specification's Timing budget describes. The setup and
+hold arcs carry the 5% on-chip variation of the functional constraints as
+tables over the data pin's transition, the tile's clock pin is timed with the
+edge that the top drives (28.5, 21 and 17 ps at SS, TT and FF), and each
+clocked output has a second, shorter arc from its shortest path for hold.
+The delay arcs are nominal, and a chip's own derates apply to them as to any
+cell. Where a chip drives the tile's clock pin with another edge, a hold
+requirement into the tile moves by up to 0.24 ps for each picosecond at FF.
+
+``make handoff-boundary`` times the top's ten worst paths of each kind across
+the tile's edge with the tile's view and flat, with the tile's netlist and
+SPEF. On release 1.1's layouts the views read them as follows (view less
+flat, in ps, so that a positive figure is optimistic; run ``tile_views_1``).
+
+======  ============  ================  ==================  ===============
+Corner  Check         Release 1.1       Release 1.1         Corrected
+                      flow views        hand-off views      views
+======  ============  ================  ==================  ===============
+SS      setup into    +32.6 to +113.4   +13.4 to +87.9      +3.4 to +5.2
+SS      setup out     +3.7 to +4.3      +3.7 to +4.3        -3.6 to -3.0
+SS      hold into     -16.3 to +14.2    -40.4 to -5.8       -2.5 to +2.2
+SS      hold out      +17.3 to +17.9    +17.3 to +17.9      +3.7 to +4.1
+FF      setup into    +21.2 to +80.1    +6.0 to +66.3       +1.2 to +3.6
+FF      setup out     +1.1 to +1.9      +1.1 to +1.9        -1.5 to -0.7
+FF      hold into     -1.1 to +11.6     -13.3 to -1.7       -1.1 to +0.8
+FF      hold out      +9.4 to +9.9      +9.4 to +9.9        +1.2 to +1.7
+======  ============  ================  ==================  ===============
+
+Timed through every functional data pin of the eight tiles, the corrected
+views read setup into the tiles within +7.1 ps at SS and hold into them
+from -2.0 to +1.9 ps at FF.
 
 Table SRAM model
 ----------------
@@ -262,12 +287,10 @@ Both levels pass sign-off: the tile in run ``tile_route_3`` and the top in
 run ``top_eco_1``, and ``signoff/pending`` is empty. What remains open for
 integration:
 
-- The tile's Liberty views read setup into the tile up to 35.5 ps (FF)
-  and 53.7 ps (SS) better, and hold out of it up to 10.3 ps (FF) and
-  18.4 ps (SS) better than flat timing (``own_checks_3``, ``release_1_0``),
-  on paths with at least 231 ps and 84 ps of flat slack, because their
-  delay arcs are nominal and their clock edge ideal. Hold into the tile is
-  read up to 2.6 ps (FF) and 22.8 ps (SS) worse than flat.
+- The tile's corrected views have not yet been used to build or sign off
+  the top. Its layouts and figures are those built with release 1.1's
+  views and 17 ps of extra hold uncertainty into the tiles, where the
+  corrected views call for 3 ps.
 - The SRAM model is typical only and has no power data; the SRAM's share
   of power and IR drop is an estimate.
 - Version 1.0 is released at commit 13064ff (tag ``v1.0``): one clean

@@ -9,7 +9,8 @@ was not measured. Each run has a record beside this file, and so do the
 first mutant draw (``mutants_1``), the project's own checks
 (``own_checks_1`` to ``own_checks_3``), the clock network's share of the
 standard-cell power (``clock_power_1``), the classification of release
-1.0's hold buffers (``hold_class_1``), the first ``make signoff`` from a
+1.0's hold buffers (``hold_class_1``), the tile's views against flat
+timing (``tile_views_1``), the first ``make signoff`` from a
 clean checkout (``make_signoff_1``) and the release runs
 (``release_1_0``, ``release_1_0_rerun``, ``release_1_1``). From ``tile_route_1`` on, WNS, TNS and hold are the
 sign-off run's, DRC counts the router's violations and the deck's judged

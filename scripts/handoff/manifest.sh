@@ -76,9 +76,11 @@ corner_line() {
   corner_line slow SS
   corner_line typ TT
   corner_line fast FF
-  echo "           The Liberty views' setup and hold arcs include the 5% on-chip variation of the"
-  echo "           functional constraints (flow/lib/view_ocv.tcl); their delay arcs are nominal,"
-  echo "           to be derated by the integrator like any cell's."
+  echo "           The Liberty views are the flow's own. Their setup and hold arcs include the 5%"
+  echo "           on-chip variation of the functional constraints as tables over the data pin's"
+  echo "           transition, each clocked output has a second arc from its shortest path, and"
+  echo "           a tile's clock pin is timed with the edge that the top drives (flow/lib/view_ocv.tcl)."
+  echo "           Their delay arcs are nominal, to be derated by the integrator like any cell's."
   echo "parasitics $block.spef for SS, TT and FF. Sign-off extracts every corner with the kit's one rule"
   echo "           set (rcx_patterns.rules, model 0), so the three corners share one extraction."
   echo

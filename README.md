@@ -148,10 +148,12 @@ shown:
   (`clock_power_1`); the tile's tree is built of `BUFx24`, and 31 tree
   cells of each tile run ahead of its clock gates in every window. No
   change was made to them in this release.
-- The tile's hand-off views read setup into the tile up to 35.5 ps (FF)
-  and 53.7 ps (SS) better, and hold out of it up to 10.3 ps (FF) and
-  18.4 ps (SS) better than flat timing (`own_checks_3`, `release_1_0`);
-  not measured again for release 1.1.
+- The tile's views now carry the derates, the top's clock edge, tables over
+  the data pins' transition and a shortest arc for each output, and read
+  every path across the tile's edge within 5.2 ps of flat timing on release
+  1.1's layouts (`tile_views_1`). The top has not yet been built or signed
+  off with them, nor with the 3 ps of extra hold uncertainty into the tiles
+  that they call for in place of 17 ps.
 - The testbench runs on zero-delay netlists and cannot show the copy into
   the active bank with its clock ahead; sign-off's timing and flat timing
   cover it. The bench is locked in this release.
