@@ -63,9 +63,11 @@ foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endp
 }
 set latencies {}
 foreach name [dict keys $port_registers] {
-  # clock gating checks and macros end port paths too, and have no CLK pin
+  # Clock gating checks and macros end port paths too. Macros have no CLK
+  # pin, and a gate is no register, although the tile's root gate ends the
+  # path from clk_en.
   set clock_pin [get_pins -quiet $name/CLK]
-  if { $clock_pin eq "" } {
+  if { $clock_pin eq "" || [string match ICG* [get_property [get_cells $name] ref_name]] } {
     continue
   }
   lappend latencies [expr { ([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2 }]
