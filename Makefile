@@ -245,14 +245,16 @@ check-flow: $(results)/3_3_place_gp.odb
 check-floorplan: $(results)/3_3_place_gp.odb
 	$(orfs) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$<
 
-# clock tree figures of a stage: arrivals at SS and FF, tree power and slew at TT
+# clock tree figures of a stage (report_stage=eco for the final layout):
+# arrivals at SS and FF, tree power and slew at TT
 report_stage ?= 4_cts
+report_odb = $(if $(filter eco,$(report_stage)),$(final_results)/6_final.odb,$(results)/$(report_stage).odb)
 .PHONY: clock-report
 clock-report:
 	mkdir -p $(work)/clock_report
 	for corner in slow fast typ; do \
 	  $(orfs) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/scripts/clock_report/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
-	    REPORT_ODB=$(results)/$(report_stage).odb REPORT_SDC=$(CURDIR)/constraints/$(BLOCK)_func.sdc \
+	    REPORT_ODB=$(report_odb) REPORT_SDC=$(CURDIR)/constraints/$(BLOCK)_func.sdc \
 	    | grep -E '^(REPORT|ARRIVAL|PORTS|CELLS|POWER|SLEW)' | tee $(work)/clock_report/$(BLOCK)_$(report_stage)_$$corner.txt || exit 1; \
 	done
 
