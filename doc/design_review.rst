@@ -266,9 +266,9 @@ against the targets. Each finding names the run or test that answers it.
    * - 33
      - The tile's clock is the stock tree with only a wire setting.
      - medium
-     - Own placement of the root gate and free-branch root at the pin and own buffer and cluster settings were tried and were all slower and more skewed, so the builder's placement is kept, with the reason in the specification.
-     - run ``tile_clock_1``
-     - closed, builder's placement kept
+     - The tile's tree is built by script from the data flow: root at the pin, every branch from the tile's centre, column taps, the active bank's own heads and taps, leaf buffers of at most 14 registers, no builder cell and no dummy load (specification, Tile clock tree). The builder's own placement had been kept after own settings were tried (``tile_clock_1``).
+     - runs ``tile_clock_1``, ``tile_clock_3`` and ``tile_route_5``
+     - closed: the tree is built by script (``tile_route_5``)
    * - 34
      - Hold misses at FF and in shift (-8.9 ps at 37 SRAM write-data pins, -24.1 ps from ``scan_in[32]``), and 1,915 hold buffers in each tile, 3,444 at the top.
      - high
@@ -379,9 +379,9 @@ answers it.
    * - 46
      - Two thirds of the tile's 1,553 hold buffers (1,006 on 488 endpoints) delay the copy from the shadow bank into the active bank, between two clock gates whose paths part at the tree's root, 145 ps above each register at FF.
      - high
-     - The active bank's gate is hung from the first tree net at least 50 ps ahead of its balanced tap at SS, which also gives the tile's worst setup paths that time (specification, Floorplan and clocking).
-     - runs ``hold_class_1``, ``tile_clock_2b`` and ``tile_clock_2c``
-     - passed: the copy needs no hold buffer (1,006 to none); the tile signs off with hold +13.5 ps and setup +14.3 ps (``tile_route_4``, ``release_1_1``)
+     - The active bank has a branch of its own with one stage fewer than the gated branch, and each shadow word's gate a second buffer (specification, Tile clock tree). Until release 1.1 its gate was hung from the first tree net at least 50 ps ahead of its balanced tap at SS.
+     - runs ``hold_class_1``, ``tile_clock_2b``, ``tile_clock_2c``, ``tile_clock_3`` and ``tile_route_5``
+     - passed: the copy takes no hold buffer and is the tile's worst hold path at +12.3 ps at FF (``tile_route_5``)
    * - 47
      - Every hold buffer was a ``BUFx2``: the platform's don't-use list bars every xp cell, the kit's hold buffers with them.
      - medium
@@ -474,25 +474,25 @@ tree.
      - high
      - The plan's wording was wrong, not the tree: the four registers hang on the west repeater behind three ``BUFx2`` and a leaf, in place of a gate and its buffers (specification, Tile clock tree).
      - ``make clock-report`` after the tree and at global route; sign-off clocks
-     - open: tile rebuilt with the release's thread counts
+     - passed: 0 of 171 port registers over, the farthest 14.4 ps from the mean at SS (sign-off clocks, ``tile_route_5``)
    * - 59
      - The port registers spread wider than the plan's 30 ps window: the table bus about 25 ps after the mean and the swap flag about 30 ps before it, since no branch is balanced by load.
      - medium
      - The swap flag's gate, with one register, takes a second ``BUFx2``; the chains' first and last flops are taken near the mean; the window is stated as 40 ps.
      - ``make clock-report`` (PORTS line); sign-off clocks
-     - open: tile rebuilt with the release's thread counts
+     - passed: port registers -10.4 to +5.2 ps around their mean at SS after routing, 14.4 ps from the mean in sign-off (``tile_route_5``)
    * - 60
      - The selection loop's cycle budget leaves out skew between the columns' taps and leaves, about 26 ps at SS on a path from a far leaf of an outer column to a near leaf of an inner one; and the worst setup paths start at the weight copies, not at the active bank.
      - medium
      - The gated branch's registers lie within 20 ps of each other after routing; the tile keeps its 20 ps setup margin; the specification's sentence on the worst paths is corrected.
      - sign-off slack of the rebuilt tile
-     - open: tile rebuilt with the release's thread counts
+     - passed: setup +13.6 ps at SS; the gated branch's registers lie between 202.9 and 217.4 ps at SS after routing (``tile_route_5``)
    * - 61
      - The chain order by arrival is taken at SS, while the branches' order can turn at FF, where the wire's share is larger.
      - medium
      - The order stays at SS; hold at FF on scan links is repaired by the flow and measured by class.
      - ``make hold-class``: scan links 55 to 69 hold buffers at global route in the variants of ``tile_clock_3``
-     - passed at global route (``tile_clock_3``)
+     - passed: hold +12.3 ps at FF in both modes after routing (``tile_route_5``)
    * - 62
      - The active bank's groups are not tied to the shadow words that they copy, so a word near the centre copying into a far group could lose its ordering at FF.
      - low
@@ -504,7 +504,7 @@ tree.
      - low
      - The estimates use M5's resistance; the routed tile's extracted latency and slew are judged by sign-off.
      - sign-off clocks of the rebuilt tile
-     - open: tile rebuilt with the release's thread counts
+     - passed: extracted latency 198.5 ps beside the slow view, clock slew 51.9 ps at TT (``tile_route_5``)
    * - 64
      - The specification describes two clock branches with the active bank on the free one, does not name the table bus gate's enable, and gives the setup margin as 5 ps and 20 ps.
      - low
@@ -522,16 +522,16 @@ tree.
      - high
      - Every branch starts at the tile's centre; each order is checked at FF as well as SS by ``make clock-report``.
      - run ``tile_clock_3`` (variants 5 to 8)
-     - passed at global route
+     - passed: the copy is the tile's worst hold path at FF, +12.3 ps, with the active bank 20 ps ahead of the shadow words at FF (``tile_route_5``)
    * - 67
      - The shadow bank must follow the active bank that it is copied into and not lag the table bus registers that write it, whose 64 data inputs take hold buffers at the tile's edge: with the table bus late each took two (128), with the shadow early the copy took up to 166.
      - high
      - One gate stage and one ``BUFx2`` after every free gate, and a second ``BUFx2`` after each shadow word's gate.
      - run ``tile_clock_3`` (variants 11 to 17)
-     - passed at global route: 216 hold buffers against 248 (variant 17)
+     - passed: 198 hold buffers in the routed tile with the ECO's 10 (249 in release 1.1); the copy takes none, the table bus's writes into the shadow words 24 (``tile_route_5``)
    * - 68
-     - The tree's cells were added after the supply pins were tied and held as dont_touch first, so global_connect left 172 of them off the supply: sign-off grid and ir failed on the first rebuilt tile.
+     - The tree's cells were held as dont_touch before global_connect ran, which leaves such cells alone, so 172 of them had their supply pins on no net: sign-off grid and ir failed on the first routed tile of the new tree (variant 15).
      - high
      - The structure is tied before it is held.
      - sign-off grid and ir
-     - open: tile rebuilt with the release's thread counts
+     - passed: sign-off grid and ir, drop 0.24% (``tile_route_5``)

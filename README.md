@@ -30,6 +30,38 @@ from a clean checkout rebuilt both levels and gave SIGNOFF PASS on
 buildable from its own checkout. What stays open is listed under Open
 items below.
 
+## Work toward version 1.2
+
+The main branch carries the work toward version 1.2, which is not yet
+released. The tile's clock tree is now built by script from the data flow
+(`flow/dem_tile/clock_pre.tcl`, specification, Tile clock tree): a root at
+the clock pin, every branch starting at the tile's centre, column taps for
+the gated branch, the active bank's own heads and taps one stage ahead,
+and leaf buffers of at most 14 registers, with no cell from the tree
+builder and no dummy load (`runs/tile_clock_3.rst`). The tile's timing
+views now carry the derates, the top's clock edge, tables over the data
+pins' transitions and a shortest arc for each output, and read the tile's
+edge within 6.2 ps of flat timing (`runs/tile_views_1.rst`,
+`runs/tile_route_5.rst`). The top was rebuilt on the new tile
+(`runs/top_route_6.rst`). The tile passes every design check of sign-off;
+the top misses its port-register skew by 1.3 ps and its hold-buffer target,
+as listed below.
+
+| Figure | Version 1.2 target | Release 1.1 | Main | Run |
+|---|---|---|---|---|
+| Tile buffers and inverters in the clock tree | no dummy load without a reason | 366 (145 dummy loads) | 186 (none) | `tile_route_5` |
+| Tile port registers' latency at SS, beside the slow view | at most 250 ps | 270.8 ps | 198.5 ps | `tile_route_5` |
+| Tile setup at SS, hold at FF | met, at least +1.0 ps | +14.3, +13.5 ps | +13.6, +12.3 ps | `tile_route_5` |
+| Tile port-register skew, clock slew at TT | 50.9 ps, 60 ps | 27.0, 22.7 ps | 14.4, 51.9 ps | `tile_route_5` |
+| Tile hold buffers | at most 249 | 249 | 198 | `tile_route_5` |
+| Top hold buffers | at most 840 | 840 | 1,375 (missed) | `top_route_6` |
+| Top port-register skew | 50.9 ps | 43.1 ps | 52.1 ps (missed) | `top_route_6` |
+| Cells over both levels | below 213,612 | 213,612 | 212,443 | `top_route_6` |
+| Cells other than clock tree and hold buffers | at most 207,097 | 207,097 | 207,237 (missed) | `top_route_6` |
+| Tree cells' power per tile at TT, timer's estimate | (clock network at most 12.0 mW) | 1.330 mW running, 0.441 mW idle | 0.463 mW running, 0.073 mW idle | `tile_route_5` |
+
+POWER_ROW
+
 ## Targets and results
 
 Figures name the run whose record in `runs/` gives them. Every figure is
