@@ -86,7 +86,37 @@ Sign-off
 
 .. code-block:: text
 
-   SIGNOFF_TOP_SUMMARY
+   FAIL  clocks       port_skew/func/SS/clk_core: 0.052145 ns (at most 0.050863), g_channel[1].u_driver.drv_unary[25]$_SDFF_PP0_/CLK at 0.4451, mean 0.4972; 35 of 432 port registers over
+                      port_skew/func/SS/clk_ahb: 0.0022904 ns (at most 0.2); slew/func/TT: 43.407 ps (at most 60)
+   PASS  slack        setup/func/SS: 0.015137 ns, u_bridge.access_address[6]$_SDFF_PP0_/QN to u_regs.swap_arm[3]$_SDFF_PP0_/D
+                      hold/func/FF: 0.006692 ns, g_channel[0].u_pipe.up_first$_DFF_P_/QN to g_channel[0].u_pipe.up_second$_DFF_P_/D (shift alike)
+   PASS  ir           drop/VSS 0.51243 % (at most 2); drop/VDD 0.434 %
+   PASS  power        total 50.38 mW on the run test=sustained, mode func, corner TT
+   PASS  drc, lvs, routing, mutants, coverage, gatesim, bench
+   FAIL  levels       dem_tile: its report says FAIL (on record only)
+   FAIL  record       cell_area_um2: 1576.8, recorded as 1526.6; power_mw: 50.384, recorded as 55.282
+   SIGNOFF FAIL dem_top (not signed off): 27 passed; failed: clocks, levels, record
+
+Setup at SS is +15.1 ps (release 1.1: +19.9) and hold at FF +6.7 ps in both
+modes (+6.3). The top's mean clock arrival at SS is 497.2 ps (557). Power
+50.38 mW (55.28) and IR drop 0.51% (0.63%). The levels check fails only
+because the tile's run failed on its record, and the record checks
+compare with release 1.1's rows.
+
+Flat timing
+-----------
+
+``make flat-timing`` (inside ``make own-checks``) on both final layouts:
+
+.. code-block:: text
+
+   func slow: setup 13.6 ps (TNS 0.0, 0 failing), hold 13.4 ps, top to tile 167.5/103.1, tile to top 347.5/82.4, inside tile 13.6/13.4
+   func fast: setup 327.1 ps, hold 6.7 ps (TNS 0.0, 0 failing), top to tile 501.7/22.6, tile to top 617.2/71.4, inside tile 397.1/12.3
+   shift fast: hold 6.7 ps (TNS 0.0, 0 failing), top to tile 7159.8/22.6, tile to top 7572.9/71.4, inside tile 9379.8/12.3
+   FLAT PASS
+
+Scan shift passed through every chain of both levels (SCAN PASS), and
+failed on the two deliberate breaks of the tile (SCAN FAIL).
 
 Not run
 -------
