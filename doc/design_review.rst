@@ -427,9 +427,9 @@ answers it.
    * - 54
      - The clock network draws 37.5% of the sustained standard-cell power (37.2 of 99.2 mW), 31 tree cells of each tile sit ahead of its clock gates and run in every window, and the tile's tree is built of ``BUFx24``.
      - medium
-     - None in this release; the figures are recorded.
-     - run ``clock_power_1``
-     - open
+     - The tile's tree is built by script with ``BUFx4`` leaves and no dummy load, and only the root, the free head and repeaters and the free registers' chain run ahead of the gates (specification, Tile clock tree). The top's tree is unchanged.
+     - runs ``clock_power_1`` and ``clock_power_2``
+     - passed: buffers and inverters 8.29 mW in the sustained window (18.92), the clock network 30.7% of 87.21 mW, idle standard cells 3.08 mW (``clock_power_2``)
    * - 55
      - The testbench cannot show that the copy into the active bank still works with its clock ahead, since it runs on zero-delay netlists.
      - medium

@@ -828,6 +828,13 @@ The ratios are on standard-cell power: 6.3% at idle (at most 15%) and 49.5%
 with four channels (at most 58%). These figures are from run
 ``release_1_1``, on the layouts of ``tile_route_4`` and ``top_route_5``.
 
+With the tile's tree built by script (layouts of ``tile_route_5`` and
+``top_route_6``, run ``clock_power_2``) the standard cells draw 87.21 mW in
+the sustained window, 41.59 mW in the partial one and 3.08 mW in idle, so
+the ratios are 3.53% and 47.69%. The clock tree's buffers and inverters
+draw 8.29 mW of the sustained figure, and the clock network 26.74 mW,
+30.7%.
+
 The tile's sign-off power check reports 3.7 mW, because it averages channel 0
 over the whole run from reset. The vector case fills less than a quarter of
 that run, and the register writes and table loads before it run with the

@@ -8,7 +8,7 @@ standard-cell area. A dash means that the stage was not reached or the figure
 was not measured. Each run has a record beside this file, and so do the
 first mutant draw (``mutants_1``), the project's own checks
 (``own_checks_1`` to ``own_checks_3``), the clock network's share of the
-standard-cell power (``clock_power_1``), the classification of release
+standard-cell power (``clock_power_1`` and ``clock_power_2``), the classification of release
 1.0's hold buffers (``hold_class_1``), the tile's views against flat
 timing (``tile_views_1``), the first ``make signoff`` from a
 clean checkout (``make_signoff_1``) and the release runs
@@ -365,4 +365,37 @@ worst slack at global route less the routed one, for the tile.
      - 0
      - 1,527
      - 840
+     - -
+   * - ``tile_clock_3``
+     - tile
+     - global route (flow), 22 tree variants
+     - +20.3
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - 188
+     - -
+   * - ``tile_route_5``
+     - tile
+     - routed, ECO, sign-off
+     - +13.6
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 3,372
+     - 198
+     - 6.7
+   * - ``top_route_6``
+     - top
+     - routed, ECO, sign-off
+     - +15.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 1,577
+     - 1,375
      - -

@@ -12,7 +12,8 @@ register port on a 250 MHz fabric clock and the input and output pipelines.
 ![routed tile](runs/dem_tile_routed.png)
 
 The routed top, with the eight tiles in a column and the four SRAMs in the
-west strip, is in `runs/dem_top_routed.png`.
+west strip, is in `runs/dem_top_routed.png`. Both pictures show the layouts
+on the main branch (`tile_route_5` and `top_route_6`), not release 1.1's.
 
 Version 1.1 (tag `v1.1`) recovers most of release 1.0's hold repair. Hold
 buffers fell from 1,553 to 249 in each tile and from 2,476 to 840 at the
@@ -58,9 +59,12 @@ as listed below.
 | Top port-register skew | 50.9 ps | 43.1 ps | 52.1 ps (missed) | `top_route_6` |
 | Cells over both levels | below 213,612 | 213,612 | 212,443 | `top_route_6` |
 | Cells other than clock tree and hold buffers | at most 207,097 | 207,097 | 207,237 (missed) | `top_route_6` |
-| Tree cells' power per tile at TT, timer's estimate | (clock network at most 12.0 mW) | 1.330 mW running, 0.441 mW idle | 0.463 mW running, 0.073 mW idle | `tile_route_5` |
-
-POWER_ROW
+| Tree cells per tile at TT, timer's estimate | - | 1.330 mW running, 0.441 mW idle | 0.463 mW running, 0.073 mW idle | `tile_route_5` |
+| Clock buffers and inverters, sustained, TT | at most 12.0 mW | 18.92 mW | 8.29 mW | `clock_power_2` |
+| Standard cells, sustained and idle, TT | at most 92.0 and 6.13 mW | 97.20, 6.13 mW | 87.21, 3.08 mW | `clock_power_2` |
+| Idle and partial ratios | 15% and 58% | 6.30%, 49.50% | 3.53%, 47.69% | `clock_power_2` |
+| Flat timing, setup at SS and hold at FF | met, at least +1.0 ps | +14.3, +6.3 ps | +13.6, +6.7 ps | `top_route_6` |
+| Top setup at SS, hold at FF | met, at least +1.0 ps | +19.9, +6.3 ps | +15.1, +6.7 ps | `top_route_6` |
 
 ## Targets and results
 
@@ -164,6 +168,18 @@ that Python refuses pip.
 Nothing stands in `signoff/pending`. What is not signed off or not yet
 shown:
 
+- On the main branch the top misses two targets of version 1.2: its
+  port registers lie up to 52.1 ps from the mean clock arrival at SS
+  (limit 50.9 ps), because the trim meets the mean on placement estimates
+  and the routed leaf trees came out about 45 ps faster than the port taps'
+  delay stages; and it holds 1,375 hold buffers against 840, 144 of them on
+  the paths out of the tiles, whose shorter hold arcs the corrected views
+  now give (`top_route_6`). The cells other than clock tree and hold
+  buffers number 207,237 against release 1.1's 207,097. Neither level's
+  figures are recorded in `runs/signoff.csv` yet, so sign-off's record
+  check fails on both, and the top's levels check with it.
+- The tile's clock slew at TT is 51.9 ps, 8 ps under the limit, at the two
+  gates at the tile's centre (`tile_route_5`).
 - The release run was started at commit 0df0a9b and its checkout was
   fast-forwarded twice while it ran: before the tile's ECO, to take the
   corrected bounded route (`flow/lib/eco_route.tcl`), and before the top's
