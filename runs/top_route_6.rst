@@ -115,8 +115,12 @@ Flat timing
    shift fast: hold 6.7 ps (TNS 0.0, 0 failing), top to tile 7159.8/22.6, tile to top 7572.9/71.4, inside tile 9379.8/12.3
    FLAT PASS
 
-Scan shift passed through every chain of both levels (SCAN PASS), and
-failed on the two deliberate breaks of the tile (SCAN FAIL).
+The rest of ``make own-checks`` on both final layouts: scan shift passed
+through every chain of both levels (SCAN PASS) and failed on the two
+deliberate breaks of the tile (SCAN FAIL); POWER PASS (idle 3.53%, partial
+47.69%, run ``clock_power_2``); FINAL CHECKS PASS (SLVT 0.89%); the
+four-state reset simulation passed on the RTL and on the final netlists
+(xcheck PASS twice).
 
 Not run
 -------
