@@ -452,10 +452,10 @@ answers it.
 Review of the tile clock tree
 -----------------------------
 
-The tile's clock plan (specification, Tile clock tree) was reviewed once by
-a reviewer who had only the specification and the requirements, working
-the bank copy, the scan links, the port registers, idle power, slew at TT
-and the selection loop's setup from the kit's tables. Rows 58 to 65 are
+The tile's clock plan (specification, Tile clock tree) was reviewed once
+with the specification and the requirements alone, working the bank copy,
+the scan links, the port registers, idle power, slew at TT and the
+selection loop's setup from the kit's tables. Rows 58 to 65 are
 that review's findings, rows 66 to 68 those of the runs that built the
 tree.
 
