@@ -33,9 +33,31 @@ well ahead of the mean:
          fail port_skew/func/SS/clk_core: 0.052145 ns (at most 0.050863), g_channel[1].u_driver.drv_unary[25]$_SDFF_PP0_/CLK at 0.4451, mean 0.4972; 35 of 432 port registers over
 
 The trim is judged on placement parasitics with the clock wire's
-resistance on M5, and the routed leaf trees came out about 45 ps faster
-than that estimate against the port taps' delay stages. This is the top's
-one failed design check, and it is open.
+resistance on M5. The top's registers timed at SS, once with that estimate
+on the tree's database and once extracted on the final layout, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - after the tree, estimate
+     - final, extracted
+   * - drivers (288)
+     - 542.8
+     - 485.9
+   * - feeders (144)
+     - 543.1
+     - 538.3
+   * - pipes (120)
+     - 439.6
+     - 437.0
+   * - all 1,983
+     - 548.3
+     - 536.8
+
+Only the east strip's drivers moved, 57 ps earlier than estimated, so the
+cause lies in their port taps and delay stages, not in the trim's aim.
+This is the top's one failed design check, and it is open.
 
 Hold
 ----
