@@ -133,6 +133,10 @@ The flow is driven by make, one block at a time, by stage: `synth`,
 `make BLOCK=dem_tile eco abstract`). A stage is redone only when the content
 of its inputs changes. The final layout and the block's own views (LEF and
 Liberty for SS, TT and FF) are in `build/BLOCK/results/asap7/BLOCK/eco`.
+`make BLOCK=... clock-report report_stage=STAGE` (or `eco` for the final
+layout) gives the clock tree's arrivals by branch at SS and FF, the port
+registers' spread, the tree cells' power at TT and the clock slews
+(`scripts/clock_report`).
 `make BLOCK=... hold-class hold_stage=STAGE` counts a stage's hold buffers
 in its database and classes each by the path it delays and by where its two
 clock paths part (`scripts/hold_class`).
