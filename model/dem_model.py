@@ -14,6 +14,9 @@ LOAD = 0x0004
 SWAP_ARM = 0x0008
 STATUS = 0x000C
 TABLE_SET = 0x0010
+CAL_EN = 0x0014
+CAL_UNARY = 0x0018
+CAL_BINARY = 0x001C
 COST_WEIGHT = 0x0020
 TABLE_BASE = 0x2000
 TABLE_END = 0x4000
@@ -345,6 +348,73 @@ class Tile:
         self.input_live = True
 
 
+# calibration override
+
+def port_drive(encoder, enabled, overridden, pattern, reset=False):
+    """Drive of one channel's output register: reset, then override, then disable, then the encoder."""
+    if reset:
+        return 0, 0
+    if overridden:
+        return pattern
+    if not enabled:
+        return 0, 0
+    return encoder
+
+
+class Calibration:
+    """CAL_EN, CAL_UNARY and CAL_BINARY, with the staged unary half."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.enable = 0
+        self.unary = 0
+        self.binary = 0
+        self.staged = None
+        self.load = 0
+
+    def fabric_reset(self):
+        self.staged = None
+
+    @property
+    def pattern(self):
+        return self.unary, self.binary
+
+    def overridden(self, channel):
+        return bool(self.enable >> channel & 1)
+
+    def write(self, address, data):
+        if address == CAL_EN:
+            enable = data & 0xFF
+            self.load |= enable ^ self.enable
+            self.enable = enable
+        elif address == CAL_UNARY:
+            self.staged = data & 0x7FFFFFFF
+        elif address == CAL_BINARY:
+            if self.staged is None:
+                return False
+            self.unary = self.staged
+            self.binary = data & 31
+            self.staged = None
+            self.load |= self.enable
+        else:
+            return False
+        return True
+
+    def read(self, address):
+        if address == CAL_EN:
+            return True, self.enable
+        if address == CAL_UNARY:
+            return True, self.unary
+        if address == CAL_BINARY:
+            return True, self.binary
+        return False, 0
+
+    def drive(self, channel, encoder, enabled, reset=False):
+        return port_drive(encoder, enabled, self.overridden(channel), self.pattern, reset)
+
+
 class Top:
     """Register file, table SRAMs and the per-channel feeder and driver of dem_top."""
 
@@ -359,20 +429,26 @@ class Top:
         self.table_set = 0
         self.weights = [default_weight(self.cost_width)] * CHANNELS
         self.staged = None
+        self.calibration = Calibration()
 
+        self.request_seen = [False] * CHANNELS
         self.row_enable = [False] * CHANNELS
         self.row_clock = [False] * CHANNELS
         self.idle_edges = [LATENCY] * CHANNELS
         self.feeders = [(0, False, False)] * CHANNELS
         self.drivers = [(0, 0)] * CHANNELS
 
+    def fabric_reset(self):
+        self.staged = None
+        self.calibration.fabric_reset()
+
     def load(self, channel):
         base = 128 * (channel % 2) + WORDS * (self.table_set >> 4 * channel & 15)
         for word in range(WORDS):
             self.tiles[channel].load_word(word, self.sram[channel // 2][base + word])
 
-    def write(self, address, data):
-        if address & 3:
+    def write(self, address, data, size=2):
+        if size != 2 or address & 3:
             return False
 
         # table window
@@ -404,17 +480,19 @@ class Top:
         elif COST_WEIGHT <= address < COST_WEIGHT + 4 * CHANNELS:
             self.weights[(address - COST_WEIGHT) // 4] = data & 0xFFF
         else:
-            return False
+            return self.calibration.write(address, data)
         return True
 
-    def read(self, address):
-        if address & 3:
+    def read(self, address, size=2):
+        if size > 2 or address & ((1 << size) - 1):
             return False, 0
 
         if TABLE_BASE <= address < TABLE_END:
             value = self.sram[address >> 11 & 3][address >> 3 & 255]
             return True, value >> 32 if address & 4 else value & 0xFFFFFFFF
 
+        if size != 2:
+            return False, 0
         if address == CHAN_EN:
             return True, self.enable_request
         if address in (LOAD, SWAP_ARM):
@@ -427,7 +505,7 @@ class Top:
             return True, self.table_set
         if COST_WEIGHT <= address < COST_WEIGHT + 4 * CHANNELS:
             return True, self.weights[(address - COST_WEIGHT) // 4]
-        return False, 0
+        return self.calibration.read(address)
 
     def edge(self, data, valid, mark):
         for channel, tile in enumerate(self.tiles):
@@ -435,21 +513,25 @@ class Top:
             clock = self.row_clock[channel]
 
             feeder = self.feeders[channel]
+            if clock or self.calibration.load >> channel & 1:
+                self.drivers[channel] = self.calibration.drive(channel, (tile.drv_unary, tile.drv_binary), enable)
             if clock:
-                self.drivers[channel] = (tile.drv_unary, tile.drv_binary) if enable else (0, 0)
                 self.feeders[channel] = (data[channel], valid[channel], mark[channel]) if enable else (0, False, False)
             tile.edge(clk_en=clock, chan_en=enable, data=feeder[0], valid=feeder[1], mark=feeder[2],
                       weight=self.weights[channel])
 
             # enable and disable sequence
-            if self.enable_request >> channel & 1:
-                self.row_enable[channel] = clock
+            request = bool(self.enable_request >> channel & 1)
+            if request:
+                self.row_enable[channel] = self.request_seen[channel]
                 self.row_clock[channel] = True
                 self.idle_edges[channel] = 0
             else:
                 self.row_enable[channel] = False
                 self.idle_edges[channel] = min(LATENCY, self.idle_edges[channel] + 1)
                 self.row_clock[channel] = self.idle_edges[channel] < LATENCY
+            self.request_seen[channel] = request
+        self.calibration.load = 0
 
     @property
     def drives(self):

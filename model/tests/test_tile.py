@@ -204,6 +204,21 @@ def test_first_drive_after_enable_is_first_sample_taken():
     assert top.drives[7] == top.drives[0]
 
 
+def test_one_write_starts_its_channels_at_one_edge():
+    top = enabled_top(0)
+    assert top.write(model.CHAN_EN, 0)
+    top.edge(*IDLE)
+    assert top.row_clock[0] and not top.row_clock[1]
+    assert top.write(model.CHAN_EN, 0x03)
+    starts = {}
+    for edge in range(16):
+        top.edge(*IDLE)
+        for channel in (0, 1):
+            if top.row_enable[channel]:
+                starts.setdefault(channel, edge)
+    assert starts == {0: 1, 1: 1}
+
+
 def test_disable_reaches_drives_within_eight_cycles():
     top = enabled_top(0)
     assert top.write(model.CHAN_EN, 0)

@@ -24,7 +24,11 @@ module dem_regs (
   output logic [63:0] link_data,
   input  logic        link_response,
   input  logic [31:0] link_response_data,
-  input  logic [7:0]  link_load_done
+  input  logic [7:0]  link_load_done,
+  output logic [7:0]  cal_enable,
+  output logic        cal_load,
+  output logic [30:0] cal_unary,
+  output logic [4:0]  cal_binary
 );
 
   // Arm to the tile's flag and back: three stages down, the tile's port
@@ -43,6 +47,9 @@ module dem_regs (
   logic             select_status;
   logic             select_table_set;
   logic             select_weight;
+  logic             select_cal_enable;
+  logic             select_cal_unary;
+  logic             select_cal_binary;
   logic             register_fault;
   logic             table_upper;
   logic             staged_match;
@@ -61,7 +68,6 @@ module dem_regs (
   logic [7:0]       load_busy;
   logic [7:0]       load_start;
   logic [7:0]       swap_recent;
-  logic [3:0]       swap_window;
   logic             staged_valid;
   logic [9:0]       staged_index;
   logic [31:0]      staged_data;
@@ -71,6 +77,17 @@ module dem_regs (
   logic             table_set_clock;
   logic             staging_clock;
   logic             link_clock;
+  logic             cal_enable_write;
+  logic             cal_stage;
+  logic             cal_commit;
+  logic             cal_staged;
+  logic [30:0]      cal_staged_unary_n;
+  logic [30:0]      cal_unary_n;
+  logic [4:0]       cal_binary_n;
+  logic             cal_enable_clock;
+  logic             cal_stage_clock;
+  logic             cal_pattern_clock;
+  logic             cal_load_clock;
 
   // decode
   assign word_access = access_size == 3'd2;
@@ -86,10 +103,16 @@ module dem_regs (
   assign select_status = index == 4'd3;
   assign select_table_set = index == 4'd4;
   assign select_weight = index[3];
+  assign select_cal_enable = index == 4'd5;
+  assign select_cal_unary = index == 4'd6;
+  assign select_cal_binary = index == 4'd7;
 
-  assign register_fault = ~(select_chan_en | select_load | select_swap_arm | select_status | select_table_set | select_weight)
+  // a pattern commit needs its staged unary half
+  assign register_fault = ~(select_chan_en | select_load | select_swap_arm | select_status | select_table_set | select_weight
+                            | select_cal_enable | select_cal_unary | select_cal_binary)
                         | ~word_access
-                        | (access_write & select_status);
+                        | (access_write & select_status)
+                        | (access_write & select_cal_binary & ~cal_staged);
 
   assign table_upper = access_address[2];
   assign staged_match = staged_valid & (staged_index == access_address[12:3]);
@@ -132,6 +155,15 @@ module dem_regs (
     end
     if (select_weight) begin
       register_data[11:0] = cost_weight[index[2:0]];
+    end
+    if (select_cal_enable) begin
+      register_data[7:0] = cal_enable;
+    end
+    if (select_cal_unary) begin
+      register_data[30:0] = cal_unary;
+    end
+    if (select_cal_binary) begin
+      register_data[4:0] = cal_binary;
     end
   end
 
@@ -192,10 +224,22 @@ module dem_regs (
   end
 
   // enable sequencers
+  // chan_en follows the request two edges after it rises, whether the clock
+  // is still running from a disable or stopped, so that every channel of one
+  // write starts at the same edge. clk_en rises at the first edge.
   for (genvar c = 0; c < 8; c++) begin : g_sequencer
+    logic       request_seen;
     logic       channel_enable;
     logic       clock_enable;
     logic [2:0] countdown;
+
+    always_ff @(posedge clk_core) begin
+      if (reset) begin
+        request_seen <= 1'b0;
+      end else begin
+        request_seen <= chan_en_request[c];
+      end
+    end
 
     always_ff @(posedge clk_core) begin
       if (reset) begin
@@ -204,7 +248,7 @@ module dem_regs (
         countdown <= 3'd7;
       end else if (chan_en_request[c]) begin
         clock_enable <= 1'b1;
-        channel_enable <= clock_enable;
+        channel_enable <= request_seen;
       end else if (channel_enable) begin
         channel_enable <= 1'b0;
         countdown <= 3'd7;
@@ -240,19 +284,21 @@ module dem_regs (
     end
   end
 
-  // pending until the tile's own flag has come back
-  always_ff @(posedge clk_core) begin
-    if (reset) begin
-      swap_recent <= '0;
-      swap_window <= '0;
-    end else if (write_enable & select_swap_arm) begin
-      swap_recent <= swap_recent | access_wdata[7:0];
-      swap_window <= 4'(SWAP_ROUND_TRIP);
-    end else if (swap_window != 4'd0) begin
-      swap_window <= swap_window - 4'd1;
-    end else begin
-      swap_recent <= '0;
+  // pending until the tile's own flag has come back, counted for each channel
+  for (genvar c = 0; c < 8; c++) begin : g_swap_window
+    logic [3:0] window;
+
+    always_ff @(posedge clk_core) begin
+      if (reset) begin
+        window <= '0;
+      end else if (write_enable & select_swap_arm & access_wdata[c]) begin
+        window <= 4'(SWAP_ROUND_TRIP + 1);
+      end else if (window != 4'd0) begin
+        window <= window - 4'd1;
+      end
     end
+
+    assign swap_recent[c] = window != 4'd0;
   end
 
   // table staging
@@ -280,6 +326,89 @@ module dem_regs (
     end else begin
       staged_index <= access_address[12:3];
       staged_data <= access_wdata;
+    end
+  end
+
+  // calibration override
+  assign cal_enable_write = write_enable & select_cal_enable;
+  assign cal_stage = write_enable & select_cal_unary;
+  assign cal_commit = write_enable & select_cal_binary;
+
+  dem_clock_gate u_cal_enable_gate (
+    .clk         (clk_core),
+    .enable      (cal_enable_write | reset),
+    .test_enable (scan_en),
+    .gated_clk   (cal_enable_clock)
+  );
+
+  always_ff @(posedge cal_enable_clock) begin
+    if (reset) begin
+      cal_enable <= '0;
+    end else begin
+      cal_enable <= access_wdata[7:0];
+    end
+  end
+
+  // The unary half waits here for the binary half, so that the drives never
+  // show half of a new pattern. The staging register takes any write data
+  // while it is clocked, since only a staged half is ever committed.
+  dem_clock_gate u_cal_stage_gate (
+    .clk         (clk_core),
+    .enable      (cal_stage | cal_commit | bridge_reset),
+    .test_enable (scan_en),
+    .gated_clk   (cal_stage_clock)
+  );
+
+  always_ff @(posedge cal_stage_clock) begin
+    if (bridge_reset) begin
+      cal_staged <= 1'b0;
+    end else begin
+      cal_staged <= cal_stage;
+    end
+  end
+
+  // The pattern and its staged half are held inverted, because the scan
+  // flops have only an inverted output. It then reaches the drivers and the
+  // read-back without inverters.
+  always_ff @(posedge cal_stage_clock) begin
+    cal_staged_unary_n <= ~access_wdata[30:0];
+  end
+
+  dem_clock_gate u_cal_pattern_gate (
+    .clk         (clk_core),
+    .enable      (cal_commit | reset),
+    .test_enable (scan_en),
+    .gated_clk   (cal_pattern_clock)
+  );
+
+  always_ff @(posedge cal_pattern_clock) begin
+    if (reset) begin
+      cal_unary_n <= '1;
+      cal_binary_n <= '1;
+    end else begin
+      cal_unary_n <= cal_staged_unary_n;
+      cal_binary_n <= ~access_wdata[4:0];
+    end
+  end
+
+  assign cal_unary = ~cal_unary_n;
+  assign cal_binary = ~cal_binary_n;
+
+  // One-cycle pulse after every CAL_EN write and pattern commit. It opens
+  // each driver's clock gate for the one edge that loads the new drives,
+  // also where the channel's own gate is closed.
+  dem_clock_gate u_cal_load_gate (
+    .clk         (clk_core),
+    .enable      (cal_enable_write | cal_commit | cal_load | reset),
+    .test_enable (scan_en),
+    .gated_clk   (cal_load_clock)
+  );
+
+  always_ff @(posedge cal_load_clock) begin
+    if (reset) begin
+      cal_load <= 1'b0;
+    end else begin
+      cal_load <= cal_enable_write | cal_commit;
     end
   end
 

@@ -68,6 +68,10 @@ module dem_top (
   logic [7:0]       tbl_busy_row;
   logic [3:0][2:0]  tbl_word_pair;
   logic [3:0][63:0] tbl_data_pair;
+  logic [7:0]       cal_enable;
+  logic             cal_load;
+  logic [30:0]      cal_unary;
+  logic [4:0]       cal_binary;
 
   // resets
   dem_reset_sync u_core_reset (
@@ -164,7 +168,11 @@ module dem_top (
     .link_data          (link_data[0]),
     .link_response      (up_response[0]),
     .link_response_data (up_data[0]),
-    .link_load_done     (up_done[0])
+    .link_load_done     (up_done[0]),
+    .cal_enable         (cal_enable),
+    .cal_load           (cal_load),
+    .cal_unary          (cal_unary),
+    .cal_binary         (cal_binary)
   );
 
   // table memories and the link down the west strip
@@ -292,6 +300,10 @@ module dem_top (
       .scan_en     (scan_en),
       .tile_unary  (tile_unary),
       .tile_binary (tile_binary),
+      .cal_enable  (cal_enable[c]),
+      .cal_load    (cal_load),
+      .cal_unary   (cal_unary),
+      .cal_binary  (cal_binary),
       .drv_unary   (drv_unary[31 * c +: 31]),
       .drv_binary  (drv_binary[5 * c +: 5])
     );
