@@ -148,8 +148,8 @@ ifeq ($(BLOCK),dem_top)
 # below the flow's own margin of 15 ps, and the ECO added 405 (top_route_6).
 # Before that ECO, 21 endpoints were under 8 ps and 293 under 15 ps at FF.
 # That pair's loss came from the strips' spines, which were routed without a
-# rule of their own; with their nets at double width and spacing, hold
-# buffers come below 8 ps.
+# rule of their own; with their nets at double spacing, hold buffers come
+# below 8 ps.
 eco_hold_margin = 8
 eco_slew_limit = 300
 eco_hold_swap_margin = 5
@@ -297,18 +297,15 @@ clean-block:
 # placement and checks.
 ci_work = $(CURDIR)/build/ci
 # The parts below ask for 15 threads together, the machine's 15: the top's
-# function checks take 3 and the ECO's 2.
+# function checks take 5.
 ci_cores ?= 3
 ci_make = $(MAKE) --no-print-directory work=$(ci_work) NUM_CORES=$(ci_cores) abstract_source=2_floorplan
 function_checks = lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-function-tile ci-function-top ci-function-eco ci-tile-floorplan ci-tile ci-top xcheck
+.PHONY: ci ci-model ci-function-tile ci-function-top ci-tile-floorplan ci-tile ci-top xcheck
 
-# The patched copy of the sources is made once ahead of the parts, since the
-# ECO's checks and xcheck both read it.
 ci:
-	$(MAKE) --no-print-directory eco-source
-	$(MAKE) --no-print-directory -k -j 8 ci-model ci-function-tile ci-function-top ci-function-eco ci-tile ci-top xcheck
+	$(MAKE) --no-print-directory -k -j 8 ci-model ci-function-tile ci-function-top ci-tile ci-top xcheck
 
 ci-model:
 	OPENBLAS_NUM_THREADS=1 python3 -m pytest -q model/tests
@@ -318,11 +315,7 @@ ci-function-tile:
 	signoff run signoff/dem_tile.toml --only $(function_checks) --out $(ci_work)/dem_tile-function -j 2
 
 ci-function-top:
-	signoff run signoff/dem_top.toml --only $(function_checks) --out $(ci_work)/dem_top-function -j 3
-
-ci-function-eco:
-	$(MAKE) --no-print-directory eco-source-current
-	signoff run signoff/dem_top_eco.toml --only $(function_checks) --out $(ci_work)/dem_top_eco-function -j 2
+	signoff run signoff/dem_top.toml --only $(function_checks) --out $(ci_work)/dem_top-function -j 5
 
 ci-tile-floorplan:
 	$(ci_make) BLOCK=dem_tile floorplan
@@ -337,16 +330,14 @@ xcheck:
 	bash scripts/xcheck/run.sh --work $(own_work)/xcheck --design $(final_design) $(if $(calibration),--calibration)
 
 # sign-off
-# Rebuilds the tile and release 1.2's top from this checkout to their final
-# layouts, holds that top to release 1.2's, applies the calibration ECO to it,
-# runs the command on the tile and on the ECO's top, then the project's own
-# checks on the ECO's layout. Every part runs that can, and the target fails
-# if any part failed. The tile's run goes beside the top's layouts, and the
-# own checks beside the ECO's run, within the machine's 15 threads: 5 and 8
-# for the layouts, 4 for the tile's run, 6 for the ECO's and two own checks
-# at a time. The layouts are built with the thread counts that built the
-# recorded ones, since a run repeats exactly only at the same count.
-# Release 1.2's own run on its top stays as signoff-top.
+# Rebuilds both levels from this checkout to their final layouts, runs the
+# command on each, then the project's own checks on the final layouts. Every
+# part runs that can, and the target fails if any part failed. The tile's run
+# goes beside the top's layout, and the own checks beside the top's run,
+# within the machine's 15 threads: 5 and 8 for the layouts, 4 for the tile's
+# run, 6 for the top's and two own checks at a time. The layouts are built
+# with the thread counts that built the recorded ones, since a run repeats
+# exactly only at the same count.
 tile_cores ?= 5
 top_cores ?= 8
 # signoff_flags=--record writes each level's figures into runs/signoff.csv;
@@ -354,12 +345,11 @@ top_cores ?= 8
 # the two together, since a release compares its figures with the record)
 signoff_flags ?=
 
-.PHONY: signoff signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-release-top
-.PHONY: signoff-eco-layout signoff-eco signoff-own
+.PHONY: signoff signoff-tile-layout signoff-tile signoff-top-layout signoff-top signoff-own
 .PHONY: own-checks scan-shift flat-timing power-ratio final-checks xcheck-netlist
 
 signoff:
-	$(MAKE) --no-print-directory -k -j 4 signoff-tile signoff-eco signoff-own
+	$(MAKE) --no-print-directory -k -j 4 signoff-tile signoff-top signoff-own
 
 signoff-tile-layout:
 	$(MAKE) --no-print-directory -j 1 BLOCK=dem_tile NUM_CORES=$(tile_cores) eco abstract
@@ -375,29 +365,15 @@ signoff-top-layout: signoff-tile-layout
 signoff-top: signoff-top-layout signoff-tile
 	signoff run signoff/dem_top.toml -j 6 $(signoff_flags)
 
-# The rebuilt top must equal release 1.2's, whose final DEF was that of
-# top_route_8 (release_1_2), or the ECO would start from another layout.
-signoff-release-top: signoff-top-layout
-	grep -v '^#' eco/release_1_2.sha1 | sha1sum --check --strict
-
-signoff-eco-layout: signoff-release-top
-	$(MAKE) --no-print-directory -j 1 BLOCK=dem_top NUM_CORES=$(top_cores) eco-layout
-
-signoff-eco: signoff-eco-layout signoff-tile
-	signoff run signoff/dem_top_eco.toml -j 6 $(signoff_flags)
-
-signoff-own: signoff-eco-layout
+signoff-own: signoff-top-layout
 	$(MAKE) --no-print-directory -k -j 2 own-checks
 
 own-checks: scan-shift flat-timing power-ratio final-checks xcheck xcheck-netlist
 
-# The own checks take release 1.3: release 1.2's tile, the calibration ECO's
-# top and the patched sources. Release 1.2 is checked with
-#   make own-checks final_top=build/dem_top/results/asap7/dem_top/eco final_design=design.json calibration=
-# A missing input fails its check, and none is taken from another release.
+# A missing input fails its check, and none is taken from another build.
 final_tile ?= build/dem_tile/results/asap7/dem_tile/eco
-final_top ?= build/dem_top/results/asap7/dem_top/cal
-final_design ?= eco/design.json
+final_top ?= build/dem_top/results/asap7/dem_top/eco
+final_design ?= design.json
 # the override's own checks: its idle power, its registers after reset and a
 # break at its flops in the top's chains
 calibration ?= yes
@@ -416,14 +392,14 @@ flat-timing:
 	scripts/flat_timing/run.sh --tile-netlist $(final_tile)/6_final.v --tile-spef $(final_tile)/6_final.spef \
 	  --top-netlist $(final_top)/6_final.v --top-spef $(final_top)/6_final.spef --out $(own_work)/flat_timing
 
-# release 1.2's standard-cell power at TT in mW (release_1_2)
-power_reference = sustained=86.867 partial=41.390 idle=3.020
+# release 1.3's standard-cell power at TT in mW (release_1_3)
+power_reference = sustained=87.052 partial=41.483 idle=3.039
 
 power-ratio:
 	python3 scripts/power_ratio/power_ratio.py --jobs $(NUM_CORES) --work $(own_work)/power_ratio --design $(final_design) \
 	  --tile-netlist $(final_tile)/6_final.v --tile-spef $(final_tile)/6_final.spef --tile-lib $(final_tile)/dem_tile_typ.lib \
 	  --top-netlist $(final_top)/6_final.v --top-spef $(final_top)/6_final.spef \
-	  $(addprefix --reference ,$(power_reference)) --reference-name 'release 1.2' $(if $(calibration),--calibration)
+	  $(addprefix --reference ,$(power_reference)) --reference-name 'release 1.3' $(if $(calibration),--calibration)
 
 final-checks:
 	openroad -python -no_init -exit -threads 1 scripts/final_checks/final_checks.py \
@@ -437,12 +413,7 @@ xcheck-netlist:
 # Each level's views go to one folder, taken from its final layout as it
 # stands: make -o keeps the abstract target from rebuilding the layout.
 handoff_dir = $(work)/handoff/$(BLOCK)
-# The top's views come from the calibration ECO's layout (release 1.3);
-# handoff_variant=eco takes release 1.2's.
-ifeq ($(BLOCK),dem_top)
-handoff_variant ?= cal
-endif
-handoff_results = $(build)/results/asap7/$(BLOCK)/$(or $(handoff_variant),eco)
+handoff_results = $(final_results)
 handoff_inputs = $(addprefix $(handoff_results)/6_final.,odb gds v spef)
 
 # The top's configuration gives the tile's and the SRAM's Liberty for SS and
@@ -487,111 +458,3 @@ handoff-readback:
 
 handoff-boundary:
 	scripts/handoff/boundary.sh --tile $(work)/handoff/dem_tile --top $(work)/handoff/dem_top --out $(work)/handoff/boundary
-
-# calibration override (release 1.3)
-# Release 1.2's sources stay as they are, so that make rebuilds its top. The
-# change to the RTL, the model and the testbench is a patch, applied here to
-# a copy that eco/design.json names.
-eco_src = build/eco/src
-eco_base = rtl tb model tests design.json
-
-# The copy holds the patch's result when the stamp names the patch, the
-# sources under it and the copy's files as they are. A link in its place,
-# such as a working copy, never does.
-eco_source_stamp = build/eco/source.sha1
-eco_source_hashes = { sha1sum eco/calibration.patch; \
-  find $(eco_base) $(eco_src) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' -print0 \
-  | LC_ALL=C sort -z | xargs -0 sha1sum; }
-
-.PHONY: eco-source eco-source-current eco-synth eco-layout eco-clock-wires
-eco-source:
-	rm -rf $(eco_src) $(eco_source_stamp)
-	mkdir -p $(eco_src)
-	cp -r $(eco_base) $(eco_src)/
-	patch -d $(eco_src) -p1 --quiet --no-backup-if-mismatch < eco/calibration.patch
-	$(eco_source_hashes) > $(eco_source_stamp)
-
-eco-source-current:
-	@if [ -L $(eco_src) ] || ! $(eco_source_hashes) 2>/dev/null | cmp -s - $(eco_source_stamp); then \
-	  echo "$(eco_src) is not the result of eco/calibration.patch"; \
-	  $(MAKE) --no-print-directory eco-source; \
-	fi
-
-# The patched top is synthesized on its own, against the tile's final views,
-# and the ECO script takes its changed logic into release 1.2's final top.
-# That layout is finished again as the flow variant cal.
-eco_synth = $(work)/eco/synth
-eco_netlist = $(eco_synth)/results/asap7/dem_top/base/1_2_yosys.v
-cal_results = $(build)/results/asap7/$(BLOCK)/cal
-# wall time of the ECO script, from release 1.2's database to the filled
-# layout, on the 8 threads of make signoff
-eco_minutes = 60
-# The new paths' hold is repaired on the routed change, from its extracted
-# parasitics, by release 1.2's hold ECO with buffers alone (no swaps of start
-# cells). Release 1.2's top has no hold slack under 9.4 ps at FF, so only
-# the new paths take buffers.
-cal_hold_margin = 5
-
-ifeq ($(BLOCK),dem_top)
-eco_orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/dem_top/config.mk WORK_HOME=$(eco_synth) NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(tile_views)
-
-eco-synth: $(eco_netlist)
-
-$(stamps)/eco-synth: eco/calibration.patch $(rtl) $(sdc) flow/lib/synth.tcl flow/lib/setup.mk flow/dem_top/config.mk $(tile_view_files) FORCE | eco-source-current
-	$(call stamp,$(dont_use_synth))
-
-$(eco_netlist): $(stamps)/eco-synth
-	$(eco_orfs) clean_synth
-	files="$(CURDIR)/$(eco_src)/rtl/dem_pkg.sv"; \
-	for folder in common top; do \
-	  files="$$files $$(ls $(CURDIR)/$(eco_src)/rtl/$$folder/*.sv | LC_ALL=C sort | tr '\n' ' ')"; \
-	done; \
-	$(eco_orfs) DONT_USE_CELLS="$(dont_use_synth)" VERILOG_FILES="$$files" synth
-
-$(stamps)/eco-layout: $(final_results)/6_final.odb $(final_results)/6_final.spef $(eco_netlist) $(wildcard eco/*.tcl) \
-  flow/lib/eco_route.tcl $(sdc) $(late_flow) $(tile_merge_gds) FORCE
-	$(call stamp,$(dont_use))
-
-$(cal_results)/6_final.odb: $(stamps)/eco-layout
-	mkdir -p $(cal_results) $(logs)
-	start=$$(date +%s) && \
-	$(orfs) DONT_USE_CELLS="$(dont_use)" run RUN_SCRIPT=$(CURDIR)/eco/calibration.tcl RUN_LOG_NAME_STEM=calibration \
-	  ECO_ODB=$(final_results)/6_final.odb ECO_SPEF=$(final_results)/6_final.spef ECO_SYNTH=$(eco_netlist) \
-	  ECO_OUT=$(cal_results)/6_0_calibration.odb && \
-	for round in 1 2 3; do \
-	  $(orfs) DONT_USE_CELLS="$(dont_use)" run RUN_SCRIPT=$(CURDIR)/eco/calibration_route.tcl \
-	    RUN_LOG_NAME_STEM=calibration_route_$$round ECO_OUT=$(cal_results)/6_0_calibration.odb && break; \
-	  [ $$round -lt 3 ] && [ -s $(cal_results)/5_2_route.nets ] || exit 1; \
-	done && \
-	$(orfs) DONT_USE_CELLS="$(dont_use)" run RUN_SCRIPT=$(CURDIR)/eco/calibration_hold.tcl RUN_LOG_NAME_STEM=calibration_hold \
-	  ECO_ODB=$(cal_results)/6_0_calibration.odb ECO_SPEF=$(cal_results)/6_0_calibration.spef \
-	  ECO_OUT=$(cal_results)/6_1_fill.odb ECO_HOLD_MARGIN=$(cal_hold_margin) ECO_SETUP_MARGIN= ECO_SLEW_LIMIT= \
-	  ECO_HOLD_SWAP_MARGIN= && \
-	echo "$$(( $$(date +%s) - start )) s on $(NUM_CORES) threads" > $(logs)/calibration_time.txt
-	cp $(cal_results)/6_1_fill.sdc $(cal_results)/6_final.sdc
-	$(orfs) FLOW_VARIANT=cal DONT_USE_CELLS="$(dont_use)" do-6_report
-	$(orfs) FLOW_VARIANT=cal DONT_USE_CELLS="$(dont_use)" do-gds
-
-$(cal_results)/6_final.gds $(cal_results)/6_final.v $(cal_results)/6_final.spef $(cal_results)/6_final.def: $(cal_results)/6_final.odb ;
-
-# The layout stays in place when the script took too long.
-eco-layout: $(cal_results)/6_final.odb
-	@awk -v limit=$$(( $(eco_minutes) * 60 )) '{ print "calibration ECO: " $$0 ", limit " limit " s"; late = $$1 > limit } \
-	  END { exit NR == 0 || late }' $(logs)/calibration_time.txt
-else
-eco-synth eco-layout:
-	$(MAKE) --no-print-directory BLOCK=dem_top $@
-endif
-
-# The clock structure's nets keep their wiring through the ECO. The check
-# must also reject a copy of the ECO's DEF with one of them moved.
-release_top = build/dem_top/results/asap7/dem_top/eco
-own-checks: $(if $(filter-out $(abspath $(release_top)),$(abspath $(final_top))),eco-clock-wires)
-
-eco-clock-wires:
-	@[ "$(abspath $(final_top))" != "$(abspath $(release_top))" ] || \
-	  { echo "CLOCK WIRES FAIL: final_top is release 1.2's own layout"; exit 1; }
-	python3 scripts/clock_wires/clock_wires.py $(release_top)/6_final.def $(final_top)/6_final.def
-	python3 scripts/clock_wires/clock_wires.py --break build/clock_wires/broken.def \
-	  $(release_top)/6_final.def $(final_top)/6_final.def

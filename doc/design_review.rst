@@ -563,16 +563,20 @@ tree, and rows 69 to 72 those of the top's rebuilds on the new tile.
 Review of the calibration override
 ----------------------------------
 
-The calibration override of release 1.3 (specification, Calibration
-override) was reviewed with the requirements, the specification, the
-interface description and the patched RTL, working concrete cases through
-the registers, the drivers, the resets, the scan chains and the floorplan.
-Rows 73 to 85 are that review's findings, and row 86 is the timing of the
-broadcast. The bench runs named are the patched testbench's on the patched
-RTL. They and the model tests in ``test_calibration.py`` passed in the design
-and bench checks of the ECO's sign-off configuration (``dem_top-eco``, all
-twelve bench runs). Rows 87 to 99 record what the ECO's runs showed, up to
-its sign-off at ``top_cal_7``.
+The calibration override (specification, Calibration override) was
+reviewed with the requirements, the specification, the interface
+description and the RTL, working concrete cases through the registers, the
+drivers, the resets, the scan chains and the floorplan. Rows 73 to 85 are
+that review's findings, row 86 is the timing of the broadcast, and rows 87
+to 99 record what the ECO's runs showed, up to its sign-off at
+``top_cal_7``. Rows 73 to 99 were judged on release 1.3 (tag ``v1.3``), in
+which the override was an ECO on release 1.2's top. Their bench runs were
+the patched testbench's on the patched RTL, and these and the model tests in
+``test_calibration.py`` passed in the design and bench checks of the ECO's
+sign-off configuration (``dem_top-eco``, all twelve bench runs). The
+override is now part of the design's own sources and is built by the flow
+like the rest of the top, so a fix, covering run or state that names the
+ECO, its layout or ``dem_top-eco`` belongs to release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +631,7 @@ its sign-off at ``top_cal_7``.
      - reading
      - closed
    * - 80
-     - "Within 0 ``clk_core`` cycles of completion" gives no bound to check. In the RTL the drives switch two ``clk_core`` edges after the compute side accepts the write, which the bench sees 8 or 9 edges after the AHB port accepts it and 2 to 5 edges before its completion.
+     - "Within 0 ``clk_core`` cycles of completion" gives no bound to check. In the RTL the drives switch two ``clk_core`` edges after the compute side accepts the write, 8 or 9 edges after the AHB port accepts it and 10 to 14 edges before its completion.
      - low
      - The drives switch no later than the write's completion on the AHB port, while the ``clk_core`` period is at most three ``clk_ahb`` periods, with the measured edges stated.
      - every bench run that writes the override (each write's switch edge is checked between its acceptance and its completion)

@@ -114,7 +114,8 @@ and enters in the channel between tiles 3 and 4. ``clk_ahb`` is asynchronous
 to it, and every crossing goes through the clock-domain bridge. Sign-off
 holds 30 ps of setup and 8 ps of hold uncertainty on every clock, and the
 sources' jitter must fit in those figures. Both clocks must run whenever a
-reset is held, because each reset acts through a synchronizer. In shift the
+reset is held, because each reset acts through a synchronizer. ``clk_ahb``
+may stop while no transfer waits and neither reset is held. In shift the
 two clocks can come from separate sources, since every chain stays in one
 domain.
 
@@ -271,28 +272,22 @@ every stage of a chain inverts, and a chain of odd length inverts from
 ``scan_in`` to ``scan_out``. Patterns must allow for both. While the chains
 shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 100 MHz and
 the reset pins are held high. ``scan_en`` is also the test enable of every
-clock gate. Only the functional and shift modes are timed. The lengths were
-traced in run ``own_checks_1``, where a random stream shifted through every
-chain gave SCAN PASS.
+clock gate. Only the functional and shift modes are timed. The tiles'
+lengths were traced in run ``own_checks_1``, where a random stream shifted
+through every chain gave SCAN PASS.
 
-=========  ============  ====================================  ===========  ================
-Chains     Clock         Flops                                 Length       Release 1.3
-=========  ============  ====================================  ===========  ================
-0 to 31    ``clk_core``  tile c, in chains 4c to 4c + 3        588          588
-32 to 34   ``clk_core``  the top's compute domain              393          release 1.2's
-35         ``clk_core``  the top's compute domain, and in      393          474 (397 + 77,
-                         release 1.3 the 77 calibration                     ``top_cal_7``)
-                         flops at its end
-36         ``clk_core``  the top's compute domain              394          release 1.2's
-37         ``clk_ahb``   the top's fabric domain               102          release 1.2's
-=========  ============  ====================================  ===========  ================
+=========  ============  ====================================  ===========
+Chains     Clock         Flops                                 Length
+=========  ============  ====================================  ===========
+0 to 31    ``clk_core``  tile c, in chains 4c to 4c + 3        588
+32 to 36   ``clk_core``  the top's compute domain, the         not traced
+                         calibration registers included
+37         ``clk_ahb``   the top's fabric domain               not traced
+=========  ============  ====================================  ===========
 
-The Length column is the first routed top's. The top has since gained 21
-flops (20,905 flops in all in run ``own_checks_2``), and the lengths of
-release 1.2's chains 32 to 37 are not recorded. Release 1.3 appends the 77
-flops of the calibration registers to the end of chain 35, after its last
-flop and ahead of its output buffer, and changes no other chain
-(specification, section Scan).
+The flow cuts the top's compute-domain flops into five chains whose lengths
+differ by at most one. The lengths of chains 32 to 37 in the top built with
+the calibration registers are not yet traced.
 
 Hand-off views
 --------------
@@ -366,15 +361,16 @@ estimate.
 Releases 1.2 and 1.3
 --------------------
 
-Release 1.2's top is still built from this checkout by the frozen flow.
-Release 1.3's top is that database with the calibration ECO applied, and
-the tiles and their views are release 1.2's. The ECO adds no port, so the
-outline, pins and supply straps above hold for both. Every figure in these
-notes is from the run that it names, on layouts up to release 1.2
+Release 1.3 (tag ``v1.3``) added the calibration override to release 1.2's
+top as an ECO, whose layout was built from commit 5ab939a. Its figures are
+from its release run (``release_1_3``) and in the README's version 1.3
+table. The override is now part of the design's sources, and the top is
+built with it by the flow, with the tile unchanged. Release 1.2's top is
+rebuilt from the checkout of tag ``v1.2``. The override adds no port, so
+the outline, pins and supply straps above are unchanged by it. Every figure
+in these notes is from the run that it names, on layouts up to release 1.2
 (``top_eco_1`` is release 1.0's hold and slew repair, not the calibration
-ECO). Release 1.3's figures are from its release run (``release_1_3``),
-equal to those of the ECO's layout in run ``top_cal_7``, and in the
-README's version 1.3 table.
+ECO).
 
 Open items
 ----------
@@ -394,9 +390,10 @@ and ``signoff/pending`` is empty. What remains open for integration:
   one clean clone of commit f5edac0, with nothing changed while it ran.
 - The cells other than clock tree and hold buffers are 146 above release
   1.1's count, a target of version 1.2 that is missed (``release_1_2``).
-- Release 1.3's testbench and reference model tests pass on the patched
-  RTL. Its ECO's layout is built, its chains shift clean (chain 35 has
-  474 flops), and it passes sign-off with port-register skew 17.9 ps and
-  idle power 0.62% above release 1.2's (``top_cal_7``). Version 1.3 is
-  released the same way as 1.2, from one clean clone of commit 5ab939a
-  (tag ``v1.3``, ``release_1_3``).
+- Version 1.3, the calibration ECO on release 1.2's top, is released the
+  same way as 1.2, from one clean clone of commit 5ab939a (tag ``v1.3``,
+  ``release_1_3``). Its layout passed sign-off with port-register skew
+  17.9 ps and idle power 0.62% above release 1.2's (``top_cal_7``).
+- No run of the top built by the flow with the calibration override is
+  recorded yet, so its chain lengths, power, cell counts and slack are not
+  known.

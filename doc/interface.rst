@@ -3,7 +3,7 @@ Coffeeberry-DEM interface
 
 This is what is seen at the ports and registers of ``dem_top`` and of the
 channel tile ``dem_tile``. Function and timing inside the channel are in the
-specification (``doc/specification.rst``).
+Coffeeberry-DEM specification.
 
 Top ports
 ---------
@@ -292,8 +292,9 @@ Register map
 Unused register bits read 0 and ignore writes. Channel active is the
 sequencer's ``chan_en``, so it shows the channel's own enable state also
 while the channel is overridden. Load busy runs from the ``LOAD`` write to the last
-word written into the tile. Swap pending runs from the ``SWAP_ARM`` write to
-the edge at which the tile takes the swap.
+word written into the tile, and ends within 30 ``clk_core`` cycles of the
+write's completion. Swap pending runs from the ``SWAP_ARM`` write to the third
+edge after the one at which the tile takes the swap.
 
 In the table window the lower half (bit 2 clear) holds bits 31:0 of the SRAM
 word and the upper half bits 63:32. Reads of any naturally aligned size return
@@ -319,7 +320,7 @@ Where requests meet
    * - Case
      - Outcome
    * - AHB table access and a load on one SRAM
-     - The load has priority. The AHB access waits until the load's reads are done, then completes.
+     - The load has priority. The AHB access waits until no load of that SRAM waits or runs, then completes.
    * - Loads of the two channels of one SRAM
      - Served one at a time, the lower channel first when both wait.
    * - ``LOAD`` for a channel whose load is busy
@@ -335,11 +336,11 @@ Where requests meet
    * - Disable during a load
      - The load completes into the shadow bank, which the disable does not clear.
    * - ``SWAP_ARM`` written before ``LOAD``
-     - A marked sample that arrives before the load command is accepted takes the swap with the previous shadow bank. Software loads, waits for load busy to clear, then arms.
+     - A marked sample that reaches the tile's requantizer before the load's busy reaches the tile, which is within 6 ``clk_core`` cycles of the ``LOAD`` write's completion, takes the swap with the previous shadow bank. Software loads, waits for load busy to clear, then arms.
    * - Disable or enable with a swap armed
-     - The flag is kept. A disabled channel sees no marks, so the first marked sample after the enable takes the swap.
+     - The flag is kept. A disabled channel sees no marks, so the first marked sample after the enable takes the swap. A marked sample already in the tile when the disable arrives can still take the swap, and ``STATUS`` shows whether it did.
    * - ``COST_WEIGHT`` written while the channel runs
-     - Takes effect from the next ranking after it reaches the tile. The order against the samples in flight is free.
+     - It reaches the tile within 6 ``clk_core`` cycles of the write's completion and takes effect from the next ranking after that. The order against the samples in flight is free.
    * - Two lower halves to one word
      - The second replaces the first.
    * - Lower half to word A, upper half to word B
@@ -355,7 +356,7 @@ Where requests meet
    * - Table write whose upper half ends with ERROR on a compute reset
      - The SRAM word is either old or new, never mixed. Software rewrites the set before loading it.
    * - ``CHAN_EN`` written for an overridden channel
-     - Nothing changes at the channel's ports. The tile starts or stops underneath as usual, and ``STATUS`` shows it. An enabled channel starts within 16 cycles of the write's completion, every channel that the write enables at one edge, but the start cannot be seen at the ports while the channel is overridden. When the override is cleared, the drives follow the channel's state at that edge.
+     - Nothing changes at the channel's ports. The tile starts or stops underneath as usual, and ``STATUS`` shows it. An enabled channel starts as in Enable and disable at the ports, but the start cannot be seen at the ports while the channel is overridden. When the override is cleared, the drives follow the channel's state at that edge.
    * - ``CAL_EN`` and ``CHAN_EN`` written in one sequence to enter calibration
      - Each write acts as it does alone, in the order written. With ``CAL_EN`` first the drives go from the encoder's to the pattern, and the disable that follows changes nothing at the ports. With ``CHAN_EN`` first the drives go to the pattern at the ``CAL_EN`` write, after all low if the disable has reached the driver by then. Both orders end with the pattern at the ports and the channel disabled.
    * - ``CAL_EN`` and ``CHAN_EN`` written in one sequence to leave calibration
@@ -391,6 +392,7 @@ All-low drives are the off state of the DAC cell arrays in a transmit-off
 slot, in which the analog side mutes the channel. They are not the zero-sample
 code, which turns 16 unary cells on.
 After a write that sets it completes, the channel starts within 16 cycles.
+Every channel that one write enables starts at one edge.
 From the edge at which it starts, the drives are those that the reference
 model gives from reset for the samples taken from that edge on, because the
 disable cleared every cell state, the requantizer history and the pipeline.
@@ -399,7 +401,8 @@ cells on, binary LSBs 0) is the drive of the first sample taken.
 
 A swap armed by a ``SWAP_ARM`` write reaches the tile's flag within 16
 ``clk_core`` cycles of the write's completion. After ``rst_core_n`` falls,
-every drive is low within 16 ``clk_core`` cycles.
+every drive is low within 16 ``clk_core`` cycles. Until then the drives of a
+channel that is not overridden are free.
 
 Calibration override at the ports
 ---------------------------------
@@ -443,9 +446,9 @@ So the drives show the write's effect no later than the write's completion
 on the AHB port whenever the ``clk_core`` period is at most three
 ``clk_ahb`` periods, which holds at the functional clocks and at any
 ``clk_core`` of 84 MHz or more against the 250 MHz fabric clock. At the
-functional clocks the testbench sees the drives switch 8 or 9 ``clk_core``
-edges after the AHB port accepts the write and 2 to 5 edges before its
-completion.
+functional clocks the drives switch 8 or 9 ``clk_core`` edges after the AHB
+port accepts the write and 10 to 14 edges, about three ``clk_ahb`` cycles,
+before its completion.
 
 A disabled channel's output register is not clocked once its clock gate has
 closed, 8 cycles after the disable. Every ``CAL_EN`` write and every commit

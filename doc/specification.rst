@@ -13,8 +13,8 @@ clock, and the input and output pipelines. Throughput is one sample per
 channel per cycle, 7.86 GS/s in all.
 
 The ports, registers and the ordering rules at shared resources are given in
-the interface description (``doc/interface.rst``). The findings of the plan's
-design review, with the tests that cover them, are in ``doc/design_review.rst``.
+the Coffeeberry-DEM interface description. The findings of the plan's design
+review, with the tests that cover them, are in the Design review.
 
 Clocks, resets and modes
 ------------------------
@@ -77,17 +77,18 @@ Fabric reset alone
 
 Bridge reset
   Both halves of the clock-domain bridge are reset together by either reset,
-  however short or long the reset pulse is. Each domain keeps a reset request
-  register. Its own synchronized reset sets it and holds it set, and it clears
-  only once that reset is low and the other domain has echoed the request back
-  through a synchronizer pair. Each half is held in reset while its own reset,
-  its own request or the synchronized copy of the other domain's request is
-  high. A request rises only once the echo of the previous one has fallen, so
-  the echo that clears a request is always its own. A reset that arrives while
-  the previous echo is still high waits in a pending flag, which holds its own
-  half in reset until the request can rise. The request registers, the pending
-  flags and the synchronizers of the requests and their echoes are cleared by
-  no reset, so the handshake always completes. A
+  however short or long the reset pulse is. A reset pulse must hold its pin
+  low across at least one rising edge of its own clock. Each domain keeps a
+  reset request register. Its own synchronized reset sets it and holds it set,
+  and it clears only once that reset is low and the other domain has echoed
+  the request back through a synchronizer pair. Each half is held in reset
+  while its own reset, its own request or the synchronized copy of the other
+  domain's request is high. A request rises only once the echo of the previous
+  one has fallen, so the echo that clears a request is always its own. A reset
+  that arrives while the previous echo is still high waits in a pending flag,
+  which holds its own half in reset until the request can rise. The request
+  registers, the pending flags and the synchronizers of the requests and their
+  echoes are cleared by no reset, so the handshake always completes. A
   one-cycle reset in either domain therefore resets both halves for at least
   the round trip of the echo, and a long reset keeps the other half in reset
   for its whole length. Once a synchronized reset has been high for 7
@@ -118,6 +119,9 @@ AHB accesses during a reset
   either. After three cycles of the synchronized fabric reset in which no
   transfer is taken, every state has ended in IDLE, and the state is then
   forced to IDLE so that a four-state simulation leaves the reset with it.
+  At power-up the state starts unknown, so ``ahb_hreadyout`` can be low at
+  first. It is high from the sixth ``clk_ahb`` edge at which ``rst_ahb_n``
+  is low, within the 10 cycles for which the pin must be held.
 
 A table write that ends with ERROR because of either reset may already have
 been committed to the SRAM, since the commit is a single 64-bit write and the
@@ -379,14 +383,16 @@ Each channel has a sequencer in the register file that drives two signals,
 ``chan_en`` and ``clk_en``, through pipelines of equal depth to the tile row.
 The last ``clk_en`` stage sits at the tile's clock tap in the west strip.
 
-An enable raises ``clk_en`` first and ``chan_en`` one cycle later, so the
-tile's gated registers are clocked, and still clearing, before the first
-sample enters. A disable lowers ``chan_en`` first; while it is low the feeder,
-every tile pipeline and state register and the driver clear synchronously, so
-the drives go all low within two cycles of ``chan_en`` at the tile row.
-``clk_en`` falls 8 cycles later, once the clear has been taken, and the
-feeder's and driver's leaf gates stop with it. The first drive after an enable
-is the one that the reference model gives from reset.
+An enable raises ``clk_en`` at the first edge after the request and
+``chan_en`` at the second, from a registered copy of the request, also when
+the clock still runs from a disable, so that every channel of one write starts
+at the same edge. The tile's gated registers are clocked, and still clearing,
+before the first sample enters. A disable lowers ``chan_en`` first; while it
+is low the feeder, every tile pipeline and state register and the driver clear
+synchronously, so the drives go all low within two cycles of ``chan_en`` at
+the tile row. ``clk_en`` falls 8 cycles later, once the clear has been taken,
+and the feeder's and driver's leaf gates stop with it. The first drive after
+an enable is the one that the reference model gives from reset.
 
 During the compute reset every ``clk_en`` stage is held high. After the reset
 the sequencers run a disable, so the tile clocks stop 8 cycles after the
@@ -488,21 +494,21 @@ two patterns. When the override is cleared, the driver takes what the
 channel would drive without it at that edge, because the tile underneath
 was never disturbed.
 
-The register file's cells sit in the west strip and the north band.
-Release 1.2's lie within x 16.6 to 30.3 um and y 387 to 546 um, and the ECO
-places the new ones at about x 16 to 52 um and y 515 to 546 um. The west
-strip ends at x 27.08 um (the 1.08 um inset and 26.0 um), the tiles fill
-x 27.08 to 143.4 um, and SRAM 0 covers x up to 17.8 um between y 434 and
-476 um. The drivers sit in the east strip at about x 146 um, one group
-beside each tile from y about 16 to 510 um, on a die of 154.45 x 558.36 um.
-The pattern's 36 bits are broadcast down the east strip to all eight
-drivers with ``cal_load``, and each channel's ``cal_enable`` runs to its own
-driver. The longest path, to channel 7, runs about 660 um (about 130 um east
-and 530 um south). These are single-cycle paths at 1017 ps with repeaters
-along the east strip, because the load pulse lasts one cycle and the driver
-loads at the edge after the registers change. The pattern paths end at the
-drivers' flops and the ``cal_load`` paths at the drivers' clock gate
-enables.
+The register file is placed by the flow with no region of its own. In
+release 1.2 its cells lay in the west strip and the north band, within
+x 16.6 to 30.3 um and y 387 to 546 um. The west strip ends at x 27.08 um
+(the 1.08 um inset and 26.0 um), the tiles fill x 27.08 to 143.4 um, and
+SRAM 0 covers x up to 17.8 um between y 434 and 476 um. The drivers sit in
+the east strip at about x 146 um, one group beside each tile from y about
+16 to 510 um, on a die of 154.45 x 558.36 um. The pattern's 36 bits are
+broadcast down the east strip to all eight drivers with ``cal_load``, and
+each channel's ``cal_enable`` runs to its own driver. From the register
+file's place in release 1.2 the longest path, to channel 7, runs about
+660 um (about 130 um east and 530 um south). These are single-cycle paths
+at 1017 ps with repeaters along the east strip, because the load pulse lasts
+one cycle and the driver loads at the edge after the registers change. The
+pattern paths end at the drivers' flops and the ``cal_load`` paths at the
+drivers' clock gate enables.
 
 Floorplan and clocking
 ----------------------
@@ -709,11 +715,9 @@ on the flop nearest its ``scan_in`` pin and ends on the flop nearest its
 ``scan_out`` pin among those within 10 ps of the mean arrival at SS and
 outside any synchronizer.
 
-Release 1.3 adds 77 scan flops in the register file (``cal_enable``,
-``cal_load``, the staged half with its valid bit, and the committed pattern),
-all in the compute domain. The ECO appends them to the end of chain 35,
-after its last flop and ahead of its output buffer, so chain 35 grows by 77.
-The tiles' chains of 588 stay the longest.
+The calibration registers (``cal_enable``, ``cal_load``, the staged half
+with its valid bit, and the committed pattern) are compute-domain flops of
+the top and are stitched into chains 32 to 36 like the others.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -817,20 +821,20 @@ tree follows from the measured loss: 10.3 ps to routing, with as much again
 in reserve for a different route, gives 20 ps.
 
 What routing leaves is repaired on the routed database by threshold swaps
-between masters whose abstracts are equal (cell, pins and obstructions),
-which keep every wire: setup paths under 5 ps take faster twins, drivers
-over 300 ps of slew take the first faster twin that brings them under the
-kit's 320 ps, and at the top hold paths under 5 ps take slower twins on
-their data path. Each swap is checked against setup, slew and the hold
-through the cell. Hold paths that the swaps leave under a margin then get
-hold buffers, 12 ps in the tile and 5 ps at the top. The tile's worst hold
-paths are scan links from QN straight into SI, which no swap can slow. The
-new buffers are legalized with every old cell locked, and only their nets
-are routed, with every other net held as fixed shapes and the nets over the
-new cells left free to move (``flow/lib/eco_route.tcl``). A plain detailed
-route over the whole die stood at 359 violations after two iterations of
-20 minutes on the top (run ``top_eco_1``); the bounded route placed 37
-buffers there with no violation in five minutes (run ``top_eco_route_1``).
+between masters whose abstracts are equal (cell, pins and obstructions), which
+keep every wire: setup paths under 5 ps take faster twins, drivers over 300 ps
+of slew take the first faster twin that brings them under the kit's 320 ps,
+and at the top hold paths under 5 ps take slower twins on their data path.
+Each swap is checked against setup, slew and the hold through the cell. Hold
+paths that the swaps leave under a margin then get hold buffers, 12 ps in the
+tile and 8 ps at the top. The tile's worst hold paths are scan links from QN
+straight into SI, which no swap can slow. The new buffers are legalized with
+every old cell locked, and only their nets are routed, with every other net
+held as fixed shapes and the nets over the new cells left free to move
+(``flow/lib/eco_route.tcl``). A plain detailed route over the whole die
+stood at 359 violations after two iterations of 20 minutes on the top (run
+``top_eco_1``); the bounded route placed 37 buffers there with no violation
+in five minutes (run ``top_eco_route_1``).
 
 Latency
 -------
@@ -959,18 +963,19 @@ tile's root clock gate closed, at 0.87 mW. Over the same window the two
 methods agree within 1%. The idle and partial ratios are taken on
 standard-cell power over the windows of the idle and partial runs.
 
-Apart from the clock pins of the four new gates, the calibration override
-adds no clock that runs while nothing is written. Every new register is
-behind one of those gates, which opens only for a write or a reset (and, for
-``cal_load``, the edge that ends the pulse). Each ``CAL_EN`` write and each
-commit opens every driver's gate for one edge, whichever channels it
+Apart from the clock pins of its four gates, the calibration override adds
+no clock that runs while nothing is written. Every register of the override
+is behind one of those gates, which opens only for a write or a reset (and,
+for ``cal_load``, the edge that ends the pulse). Each ``CAL_EN`` write and
+each commit opens every driver's gate for one edge, whichever channels it
 changes. Between such writes a disabled channel's driver and tile stay
-stopped while a static pattern stands. An enabled channel's tile and driver are clocked every cycle,
-overridden or not, as in release 1.2. On the ECO's layout (run
-``top_cal_7``) the standard cells draw 87.05 mW sustained, 41.48 mW partial
-and 3.039 mW idle, 0.21%, 0.22% and 0.62% above release 1.2, and the idle
-window with channel 4 disabled and overridden by a standing pattern draws
-3.038 mW, 99.99% of idle.
+stopped while a static pattern stands. An enabled channel's tile and driver
+are clocked every cycle, overridden or not. On release 1.3's layout, in
+which the override was an ECO on release 1.2's top (run ``top_cal_7``), the
+standard cells drew 87.05 mW sustained, 41.48 mW partial and 3.039 mW idle,
+0.21%, 0.22% and 0.62% above release 1.2, and the idle window with channel 4
+disabled and overridden by a standing pattern drew 3.038 mW, 99.99% of
+idle.
 
 RTL freeze
 ----------
@@ -983,10 +988,15 @@ gate-level workload from an all-zero start (run ``top_route_1``), and the
 slave's state and the bridge's reset requests take a known value once a
 reset has been held long enough, so that a four-state simulation of the
 netlist leaves the reset with every control output known. Neither changes
-the behaviour at the ports. A later change to the function is made as an ECO on the frozen
-design: the RTL and flow scripts stay as they are, so that make rebuilds the
-frozen database, and the change is a script on that database with any RTL or
-test change as a patch.
+the behaviour at the ports. Two later changes to the register file meet
+rules of the interface description that it had missed at slow compute
+clocks: the enable sequencer takes ``chan_en`` from a registered copy of the
+request (Enable and disable sequence), and the swap-pending window is counted
+for each channel. A change to the function that is asked for as an
+ECO leaves the frozen RTL and flow scripts as they are, so that make
+rebuilds the frozen database, and is a script on that database with any RTL
+or test change as a patch. Release 1.3's calibration override was made that
+way, and it is now part of the sources (Version 1.3).
 
 ``COST_W`` was chosen at the first synthesis, where widths of 5, 6 and 7 gave
 20,909, 22,275 and 23,542 tile cells without buffers and ties, and 6 came
@@ -999,19 +1009,13 @@ gain in timing, which the tile meets at 6, so the width stays.
 Version 1.3
 -----------
 
-Release 1.3 adds the calibration override (Calibration override) as an ECO
-on the final top database of release 1.2. Release 1.2's RTL, testbench,
-reference model and flow scripts stay as they are, so make still rebuilds
-release 1.2's top. The tiles, their views and their layout are release
-1.2's, and no cell of the starting top database is moved. The calibration
-ECO stage, a script on that database, adds the 77 flops, the four clock
-gates with their leaf buffers, the pattern select at each driver bit, the OR
-on each driver's gate enable, the register file's added decode and read-back
-terms, and the repeaters of the broadcast, and appends the new flops to scan
-chain 35. The change to the RTL, the reference model and the testbench is
-a patch that make applies to a copy of release 1.2's sources, and the ECO
-has its own sign-off configuration with the same limits. The target is at
-most 800 added cells. On the ECO's layout of run ``top_cal_7``, rebuilt
-identical by the release run (``release_1_3``), the change adds 750 cells, moves none, meets setup at SS by
-4.28 ps and hold at FF by 8.02 ps, holds the port registers' skew at
-17.9 ps and passes sign-off; the README lists what remains open.
+Release 1.3 (tag ``v1.3``) added the calibration override (Calibration
+override) to release 1.2's final top as an ECO. Its layout was built from
+commit 5ab939a (run ``top_cal_7``, release run ``release_1_3``), and the
+ECO's scripts, patch and sign-off configuration, which stay in the tree, run
+only at that commit. The override is now part of the design's RTL,
+reference model and testbench. The top is synthesized and laid out with it
+by the flow like the rest of its logic and is signed off with the top's own
+configuration, and the tile is unchanged. Release 1.2's top is rebuilt from
+the checkout of tag ``v1.2``. None of the top's runs named in this
+specification is of the top built this way.

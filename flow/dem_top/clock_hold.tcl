@@ -21,7 +21,7 @@ proc hold_uncertainty { extra } {
   # over 2,400 endpoints and out of buffers). That was 15 ps while the strips'
   # spines were routed without a rule of their own, and the west strip's
   # registers came out 52 ps after the east ones once routed (top_route_6).
-  # With the structure's nets at double width and spacing it is 5 ps.
+  # With the structure's nets at double spacing it is 5 ps.
   set port_registers {}
   foreach register [all_registers -cells] {
     if { [regexp {^g_channel\[[0-9]+\]\.u_(feeder|pipe|driver)\.} [get_full_name $register]] } {
