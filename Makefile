@@ -392,8 +392,9 @@ flat-timing:
 	scripts/flat_timing/run.sh --tile-netlist $(final_tile)/6_final.v --tile-spef $(final_tile)/6_final.spef \
 	  --top-netlist $(final_top)/6_final.v --top-spef $(final_top)/6_final.spef --out $(own_work)/flat_timing
 
-# release 1.3's standard-cell power at TT in mW (release_1_3)
-power_reference = sustained=87.052 partial=41.483 idle=3.039
+# release 1.3's standard-cell power at TT in mW, its layout measured again
+# with each tile copy reading its own activity (power_scope_1)
+power_reference = sustained=87.081 partial=41.490 idle=3.022
 
 power-ratio:
 	python3 scripts/power_ratio/power_ratio.py --jobs $(NUM_CORES) --work $(own_work)/power_ratio --design $(final_design) \

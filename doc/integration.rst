@@ -274,20 +274,19 @@ shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 100 MHz and
 the reset pins are held high. ``scan_en`` is also the test enable of every
 clock gate. Only the functional and shift modes are timed. The tiles'
 lengths were traced in run ``own_checks_1``, where a random stream shifted
-through every chain gave SCAN PASS.
+through every chain gave SCAN PASS, and the top's in run ``top_regs_1``.
 
 =========  ============  ====================================  ===========
 Chains     Clock         Flops                                 Length
 =========  ============  ====================================  ===========
 0 to 31    ``clk_core``  tile c, in chains 4c to 4c + 3        588
-32 to 36   ``clk_core``  the top's compute domain, the         not traced
+32 to 36   ``clk_core``  the top's compute domain, the         417 or 418
                          calibration registers included
-37         ``clk_ahb``   the top's fabric domain               not traced
+37         ``clk_ahb``   the top's fabric domain               106
 =========  ============  ====================================  ===========
 
 The flow cuts the top's compute-domain flops into five chains whose lengths
-differ by at most one. The lengths of chains 32 to 37 in the top built with
-the calibration registers are not yet traced.
+differ by at most one (417, 418, 417, 418 and 418).
 
 Hand-off views
 --------------
@@ -394,6 +393,6 @@ and ``signoff/pending`` is empty. What remains open for integration:
   same way as 1.2, from one clean clone of commit 5ab939a (tag ``v1.3``,
   ``release_1_3``). Its layout passed sign-off with port-register skew
   17.9 ps and idle power 0.62% above release 1.2's (``top_cal_7``).
-- No run of the top built by the flow with the calibration override is
-  recorded yet, so its chain lengths, power, cell counts and slack are not
-  known.
+- The top built by the flow with the calibration override and the
+  register-file repairs passed sign-off on both levels (``top_regs_1``),
+  and has had no release run.

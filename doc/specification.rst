@@ -970,12 +970,10 @@ for ``cal_load``, the edge that ends the pulse). Each ``CAL_EN`` write and
 each commit opens every driver's gate for one edge, whichever channels it
 changes. Between such writes a disabled channel's driver and tile stay
 stopped while a static pattern stands. An enabled channel's tile and driver
-are clocked every cycle, overridden or not. On release 1.3's layout, in
-which the override was an ECO on release 1.2's top (run ``top_cal_7``), the
-standard cells drew 87.05 mW sustained, 41.48 mW partial and 3.039 mW idle,
-0.21%, 0.22% and 0.62% above release 1.2, and the idle window with channel 4
-disabled and overridden by a standing pattern drew 3.038 mW, 99.99% of
-idle.
+are clocked every cycle, overridden or not. On the top built by the flow
+(``power_scope_1``) the standard cells draw 86.99 mW sustained, 41.46 mW
+partial and 3.047 mW idle, and the idle window with channel 4 disabled and
+overridden by a standing pattern draws 3.047 mW, 99.99% of idle.
 
 RTL freeze
 ----------
@@ -1017,5 +1015,7 @@ only at that commit. The override is now part of the design's RTL,
 reference model and testbench. The top is synthesized and laid out with it
 by the flow like the rest of its logic and is signed off with the top's own
 configuration, and the tile is unchanged. Release 1.2's top is rebuilt from
-the checkout of tag ``v1.2``. None of the top's runs named in this
-specification is of the top built this way.
+the checkout of tag ``v1.2``. Run ``top_regs_1`` is the first top built
+this way. It meets setup at SS by 13.3 ps, on a path from ``CAL_EN`` to
+channel 7's driver, and hold at FF by 10.6 ps. The top's other runs
+named in this specification are of release 1.2's top or of the ECO.

@@ -8,11 +8,11 @@ standard-cell area. A dash means that the stage was not reached or the figure
 was not measured. Each run has a record beside this file, and so do the
 first mutant draw (``mutants_1``), the project's own checks
 (``own_checks_1`` to ``own_checks_3``), the clock network's share of the
-standard-cell power (``clock_power_1`` and ``clock_power_2``), the classification of release
+standard-cell power (``clock_power_1`` and ``clock_power_2``), the power script's tile activity (``power_scope_1``), the classification of release
 1.0's hold buffers (``hold_class_1``), the tile's views against flat
 timing (``tile_views_1``), the first ``make signoff`` from a
 clean checkout (``make_signoff_1``) and the release runs
-(``release_1_0``, ``release_1_0_rerun``, ``release_1_1``, ``release_1_2``, ``release_1_3``). The calibration ECO of version 1.3 starts from release 1.2's top (``top_cal_1`` on). From ``tile_route_1`` on, WNS, TNS and hold are the
+(``release_1_0``, ``release_1_0_rerun``, ``release_1_1``, ``release_1_2``, ``release_1_3``). The calibration ECO of version 1.3 starts from release 1.2's top (``top_cal_1`` on). From ``top_regs_1`` on, the top is laid out by the flow from sources that hold the calibration override. From ``tile_route_1`` on, WNS, TNS and hold are the
 sign-off run's, DRC counts the router's violations and the deck's judged
 markers, and area is the placed standard-cell area without fill and taps;
 a stage marked "(flow)" gives the flow's own figures instead, from global
@@ -541,4 +541,15 @@ worst slack at global route less the routed one, for the tile.
      - 0
      - -
      - 1
+     - -
+   * - ``top_regs_1``
+     - top
+     - routed, ECO, sign-off
+     - +13.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 1,641
+     - 742
      - -

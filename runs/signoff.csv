@@ -1,4 +1,6 @@
 name,figure,value
+dem_tile,bench_cal_idle_end_ns,2693.17
+dem_tile,bench_cal_idle_start_ns,1741.02
 dem_tile,bench_latency_cycles,8
 dem_tile,bench_latency_spread_cycles,0
 dem_tile,bench_samples_per_cycle,8
@@ -14,23 +16,25 @@ dem_tile,setup_slack_ns,0.01359
 dem_tile,synth_cells,25782
 dem_tile,timed_endpoints,9514
 dem_tile,wire_length_um,152609
+dem_top,bench_cal_idle_end_ns,2693.17
+dem_top,bench_cal_idle_start_ns,1741.02
 dem_top,bench_latency_cycles,8
 dem_top,bench_latency_spread_cycles,0
 dem_top,bench_samples_per_cycle,8
-dem_top,cell_area_um2,1519.67
+dem_top,cell_area_um2,1640.94
 dem_top,core_area_um2,84698.1
 dem_top,die_area_um2,86238.7
-dem_top,excepted_endpoints,1869
+dem_top,excepted_endpoints,2023
 dem_top,exceptions,21
-dem_top,hold_slack_ns,0.010052
+dem_top,hold_slack_ns,0.010567
 dem_top,max_delays_ns,15.0173
 dem_top,period_ns,1.01725
-dem_top,power_mw,50.2952
-dem_top,setup_slack_ns,0.014123
-dem_top,synth_cells,7081
+dem_top,power_mw,50.3566
+dem_top,setup_slack_ns,0.013259
+dem_top,synth_cells,7795
 dem_top,throughput_gsps,7.86432
-dem_top,timed_endpoints,11058
-dem_top,wire_length_um,173899
+dem_top,timed_endpoints,11485
+dem_top,wire_length_um,203377
 dem_top-eco,bench_cal_idle_end_ns,2693.17
 dem_top-eco,bench_cal_idle_start_ns,1741.02
 dem_top-eco,bench_latency_cycles,8

@@ -59,8 +59,8 @@ if { $::env(POWER_SPEF) ne "" } {
 # activity
 # Pins counted from this read alone, because annotations of an earlier copy
 # would stay on any pin that a wrong scope misses.
-proc pins_of_read { scope } {
-  sta::with_output_to_variable text [list read_saif -scope $scope $::env(POWER_SAIF)]
+proc pins_of_read { scope saif } {
+  sta::with_output_to_variable text [list read_saif -scope $scope $saif]
   if { ![regexp {Annotated (\d+) pin activities} $text -> annotated] } {
     set annotated 0
   }
@@ -77,9 +77,9 @@ proc pins_of_read { scope } {
 # The tile's timing view has no power data, so the top's session gives no
 # switching power to the nets that tile outputs drive. The tile's own session
 # counts them instead, with the port load of its constraints.
-proc result { name scope } {
+proc result { name scope saif } {
   global scene
-  lassign [pins_of_read $scope] annotated pins
+  lassign [pins_of_read $scope $saif] annotated pins
   lassign [sta::design_power $scene] internal switching leakage total
   set sram [list 0.0 0.0 0.0 0.0]
   set srams 0
@@ -258,11 +258,11 @@ proc clock_result { name } {
 set clock_classes [clock_network]
 
 if { $::env(POWER_DESIGN) eq "dem_tile" } {
-  foreach copy $::env(POWER_COPIES) {
-    result $copy $::env(POWER_SCOPE)/$copy
+  foreach copy $::env(POWER_COPIES) saif $::env(POWER_COPY_SAIFS) {
+    result $copy $::env(POWER_SCOPE)/$copy $saif
     clock_result $copy
   }
 } else {
-  result top $::env(POWER_SCOPE)
+  result top $::env(POWER_SCOPE) $::env(POWER_SAIF)
   clock_result top
 }

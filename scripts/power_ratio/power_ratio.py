@@ -284,6 +284,49 @@ def window_saif(start, window, output, scope):
     return duration, nets
 
 
+# OpenSTA's read_saif -scope stays in its scope once the scope's instance has
+# closed, so every later instance of the file is annotated into the design by
+# its own names. Cells and nets of the top that share a name with the tile's
+# then give their activity to the tile. Each tile copy therefore reads a file
+# that holds its own instance alone.
+def scope_saif(source, output, scope):
+    stack = []
+    kept = None
+    nets = 0
+    with open(source) as saif, open(output, "w") as result:
+        for line in saif:
+            text = line.strip()
+            if not stack and not text.startswith("(INSTANCE "):
+                if text != ")":
+                    result.write(line)
+                continue
+            if text.startswith("(INSTANCE "):
+                stack.append(text[10:])
+                if kept is None and [name for name in stack if name] == scope:
+                    kept = len(stack)
+                    result.write("".join(f"(INSTANCE {name}\n" for name in scope[:-1]))
+            elif text == "(NET":
+                stack.append(None)
+            elif text == ")":
+                if not stack:
+                    raise CheckError(f"{source}: unbalanced parenthesis")
+                if kept:
+                    result.write(line)
+                if len(stack) == kept:
+                    kept = None
+                    result.write(")\n" * (len(scope) - 1))
+                stack.pop()
+                continue
+            elif kept and SAIF_NET.match(line.rstrip("\n")):
+                nets += 1
+            if kept:
+                result.write(line)
+        result.write(")\n")
+    if stack or nets == 0:
+        raise CheckError(f"{source} holds no activity under {'/'.join(scope)}")
+    return nets
+
+
 # simulation
 # The testbench reads its cases from tests/cases under the folder where it
 # runs, which is the root of the design file's source set.
@@ -360,6 +403,12 @@ def power_session(args, work, name, design, saif):
     libraries = [*liberty_files()]
     if top:
         libraries += [folder / "fakeram_256x64.lib", Path(args.tile_lib)]
+    copies = [f"g_channel[{c}].u_tile" for c in range(CHANNELS)]
+    copy_saifs = []
+    if not top:
+        for index, copy in enumerate(copies):
+            copy_saifs.append(work / f"{name}.tile{index}.saif")
+            scope_saif(saif, copy_saifs[-1], ["dut", copy])
     environment = dict(os.environ)
     environment.update({
         "POWER_LIBS": " ".join(map(str, libraries)),
@@ -369,7 +418,8 @@ def power_session(args, work, name, design, saif):
         "POWER_SPEF": "" if args.no_spef else (args.top_spef if top else args.tile_spef),
         "POWER_SAIF": str(saif),
         "POWER_SCOPE": "dut",
-        "POWER_COPIES": " ".join(f"g_channel[{c}].u_tile" for c in range(CHANNELS)),
+        "POWER_COPIES": " ".join(copies),
+        "POWER_COPY_SAIFS": " ".join(map(str, copy_saifs)),
     })
     log = work / f"{name}.{design}.sta.log"
     with open(log, "w") as output:
